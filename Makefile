@@ -1,0 +1,41 @@
+# Lukmanier-LUT build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+JOBS ?= 4
+
+.PHONY: all test model-test cases bench-top bench-lane function-top function-lane ci clean
+
+all: test
+
+# Tool layer and physical flow
+-include tools/tools.mk
+-include flow/flow.mk
+
+# Run the model's self-test
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Regenerate the committed test cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Check lock, design and bench at each level
+bench-top:
+	$(SIGNOFF) run signoff/top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/top.bench
+
+bench-lane:
+	$(SIGNOFF) run signoff/lane.toml -j $(JOBS) --only lock,design,bench --out build/signoff/lane.bench
+
+# Add coverage and mutants to the bench checks
+function-top:
+	$(SIGNOFF) run signoff/top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/top.function
+
+function-lane:
+	$(SIGNOFF) run signoff/lane.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/lane.function
+
+test: model-test bench-top bench-lane
+
+clean:
+	rm -rf build/*

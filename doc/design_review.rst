@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by engineers who had no part in it and worked from the requirements and the plan alone. Each fault below was shown with a concrete failing case. The plan was changed as the table says, and no requirement was eased. A second reading of the plan later added three cases (R2-1 to R2-3). The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the flow step that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A table write waits for blanking with a one-transfer handshake. A ring-only reset returns the ring side to idle, a second write is requested, and the late acknowledge of the first is taken for the second, which is then lost although reported done.
+     - high
+     - A 16-entry asynchronous FIFO replaces the handshake. Either reset empties it from both sides, and a write is done when it enters the FIFO.
+     - ``reset_ring``: ring reset alone with a table write pending under continuous video, then further writes, checking output and STATUS
+   * - DR-2
+     - A ring reset 15 ns after a request clears the held address and data while the pixel side still captures them, so every lane writes a wrong point.
+     - high
+     - The FIFO storage has no reset. The FIFO pointers are cleared synchronously in each clock after the other side has stopped.
+     - ``reset_sweep``: each reset at its minimum length, alone and together, in every pixel cycle of a transfer, from a random state
+   * - DR-3
+     - With one write in flight and an acknowledge after all lanes apply it, a 4,096-point table takes 0.79 to 0.86 ms against 0.80 ms of blanking.
+     - medium
+     - The FIFO acknowledges on entry, and each lane applies one table write per idle slot, so a table loads at the ring's packet rate (164 us).
+     - ``table_load``: full table inside the blanking of a UHD-timed stream, with ``FIGURE table_load_us``
+   * - DR-4
+     - After a pixel reset alone the lanes return to default gains while the ring-side copy still shows the old ones. A ring reset alone does the opposite.
+     - medium
+     - A pixel reset also resets the copy, so both agree. A ring reset resets the copy only. Sticky PIX_RESET and RING_RESET bits in STATUS tell the host which happened.
+     - ``reset_pix`` and ``reset_ring``, which read the copy and STATUS after each reset
+   * - DR-5
+     - Input (40,000, 30,000, 30,000) with gains (2.0, 1.0, 1.5) gives +Inf in red, and the matrix turns a near-white highlight pure red or NaN.
+     - medium
+     - Products and sums saturate at plus or minus 65,504, and the output for every FP16 input class is specified.
+     - ``classes``: every input class and saturating products and sums, bit for bit against the model; the model's self-test
+   * - DR-6
+     - The 1024x64 pair word steered as two parity banks swaps its corners for every odd blue index (blue 119 instead of 85 at (1, 1, 1.25) with an identity table).
+     - medium
+     - The pair word is steered by red and green parity only. Its lower half is always the corner at blue i_b.
+     - ``cells``: random table, every cell parity class and indices 0 and 14 on each axis; the model's self-test
+   * - DR-7
+     - Scaling the code by 15/4096 never reaches grid point 15, so peak white gives 1022.75.
+     - low
+     - The code is scaled by 15/4095. Code 4095 is cell 14 with a fraction of exactly 1.
+     - ``cells``: codes 0, 4094 and 4095 on each axis with a last point that differs from its neighbour; the model's self-test
+   * - DR-8
+     - The late kit bans every delay cell. Hold fixed with 2% of area in delay cells needs 8.8% of instances changed in the ECO against 4%.
+     - high
+     - The frozen design never uses sg13g2_buf_1, keeps delay cells few enough that replacing them takes at most half the ECO's budget, and removes hold by clocking.
+     - The hold-cell and banned-cell count of every placed and routed level, in CI from the first placement
+   * - DR-9
+     - Seven macros leave about 36,000 um2 of a 1,270 x 1,140 um lane for gaps and halos, and scan flip-flops may push the lane to 74%.
+     - high
+     - The lane is sized from the first synthesis with scan flip-flops, up to about 1,280 x 1,160 um, and the macro gaps are set from a clean trial.
+     - The first synthesis's cell-area report, and the placed utilization from the floorplan check
+   * - DR-10
+     - The south half of the vertical channel needs 146 nets in 166 tracks.
+     - medium
+     - The configuration bus is 16 bits wide with three beats per write, which brings each cut to about 120 nets.
+     - The top's global route with no overflow, and its congestion map at the channel junction in the run records
+   * - DR-11
+     - The top's cells fill only 29% of the area left to them in the east strip.
+     - medium
+     - The top's logic is placed in a region at the north end of the east strip sized for 64%. The rest is blocked, and the dead area is reported.
+     - The floorplan check in CI, which measures the top's utilization over its placeable area and the blocked area
+   * - R2-1
+     - With continuous video, the top pops a second table write before the first write's ``cfg_busy`` can reach it, so the lane's single pending entry is overwritten and a done write is lost.
+     - high
+     - Each lane has an 8-entry in-order write queue and asserts ``cfg_busy`` at 3 entries in use, which covers every write that can be in flight. Register writes use the same queue.
+     - ``queue``: continuous video while the FIFO holds table and register writes, then blanking, checking that every done write takes effect
+   * - R2-2
+     - An asynchronous pixel reset just before a clock edge changes the memories' address and enables inside their setup window, which can disturb stored words that cannot be read back.
+     - high
+     - The lanes' reset is asserted and released synchronously to ``clk_pix``, so every memory input changes a full cycle ahead of the next edge and the path is timed.
+     - ``reset_pix`` and ``reset_sweep`` (table intact after each reset); recovery and removal timing of the lanes' reset at sign-off
+   * - R2-3
+     - A reset of one domain clears a FIFO pointer asynchronously while the other domain uses it, so a mix of two entries is broadcast.
+     - high
+     - The running domain learns of the other's reset through a synchronizer and stops first. Both pointers are then cleared synchronously, each in its own clock, within the 320 ns minimum reset.
+     - ``reset_sweep``
