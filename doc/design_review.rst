@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began, by engineers who had no part in it and worked from the requirements and the plan alone. Each fault below was shown with a concrete failing case. The plan was changed as the table says, and no requirement was eased. A second reading of the plan later added three cases (R2-1 to R2-3). The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the flow step that covers each case.
+The plan was reviewed before design work began, by engineers who had no part in it and worked from the requirements and the plan alone. Each fault below was shown with a concrete failing case. The plan was changed as the table says, and no requirement was eased. A second reading of the plan later added three cases (R2-1 to R2-3), and the first placement added one (P-1). The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the flow step that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,8 @@ The plan was reviewed before design work began, by engineers who had no part in 
      - high
      - The running domain learns of the other's reset through a synchronizer and stops first. Both pointers are then cleared synchronously, each in its own clock, within the 320 ns minimum reset.
      - ``reset_sweep``
+   * - P-1
+     - The top's ring domain holds the FIFO storage, the copy of the lane registers and the ring node, 1,328 flip-flops at the first placement, so one ring chain exceeds the limit of 1,000 flip-flops.
+     - medium
+     - The ring domain gets two chains, which adds one scan port (27 chains in all).
+     - The floorplan check, which counts each chain's flip-flops and clock domain after stitching

@@ -152,7 +152,7 @@ Read STATUS after any reset of your chip and from time to time during operation.
 Scan
 ----
 
-The block has 26 scan chains: chains 0 to 23 for the lanes, 24 for the top's ``clk_pix`` logic and 25 for its ``clk_ring`` logic. No chain holds more than 1,000 flip-flops, and the lengths of the built chains are kept in the run records.
+The block has 27 scan chains: chains 0 to 23 for the lanes, 24 for the top's ``clk_pix`` logic, and 25 and 26 for its ``clk_ring`` logic. No chain holds more than 1,000 flip-flops, and the lengths of the built chains are kept in the run records.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1, hold both resets high and drive the 25 MHz scan clock on both ``clk_pix`` and ``clk_ring``. With ``test_mode`` 1 the reset synchronizers are bypassed, so the reset ports control the flip-flops directly. Clock gates are open while ``scan_en`` is 1. Tie ``test_mode`` and ``scan_en`` to 0 in functional operation.
 

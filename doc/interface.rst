@@ -88,10 +88,10 @@ Top level (``lut_top``)
      - static
      - Test mode, 0 in functional mode
    * - ``scan_in``, ``scan_out``
-     - 26 each
+     - 27 each
      - in, out
      - scan clock
-     - Chains 0 to 23 are the lanes' (lane k has chains 6k to 6k+5), chain 24 is the top's ``clk_pix`` chain and chain 25 its ``clk_ring`` chain
+     - Chains 0 to 23 are the lanes' (lane k has chains 6k to 6k+5), chain 24 is the top's ``clk_pix`` chain, and chains 25 and 26 are its ``clk_ring`` chains
 
 The top level has a parameter ``LANES`` (default 4, range 2 to 4) and a parameter ``NODE`` (default 8'h01), the ring node number.
 
@@ -542,7 +542,7 @@ The two resets are independent. Each is asserted asynchronously at its port and 
 Pixel reset
 ~~~~~~~~~~~
 
-While ``rst_pix_n`` is low, the pixel domain takes no beat and presents no result (``m_axis_tvalid`` 0), and the ring refuses every write that needs the FIFO. The lanes enter reset together, one or two ``clk_pix`` cycles after the port falls, synchronously to ``clk_pix``, so a memory access in progress is never cut short. Every pipeline stage is emptied and every lane register, shadow and active, returns to its reset value. The table keeps its contents. Writes still in the FIFO or in the lanes' queues are lost. In the ring domain the copy of the lane registers returns to its reset values and PIX_RESET is set, so the copy agrees with the lanes again.
+While ``rst_pix_n`` is low, the pixel domain takes no beat and presents no result (``m_axis_tvalid`` 0), and the ring refuses every write that needs the FIFO. The lanes enter reset together, two or three ``clk_pix`` cycles after the port falls, synchronously to ``clk_pix``, so a memory access in progress is never cut short. Every pipeline stage is emptied and every lane register, shadow and active, returns to its reset value. The table keeps its contents. Writes still in the FIFO or in the lanes' queues are lost. In the ring domain the copy of the lane registers returns to its reset values and PIX_RESET is set, so the copy agrees with the lanes again.
 
 The first beat that is processed after a pixel reset is the one sampled at the third rising edge of ``clk_pix`` after ``rst_pix_n`` rises. Earlier beats are dropped. The ring accepts writes again within 8 ``clk_ring`` cycles after ``rst_pix_n`` rises (PIX_READY 1).
 

@@ -1,0 +1,97 @@
+// Reset control
+
+`default_nettype none
+
+module lut_reset_control #(
+  parameter LANES = 4
+) (
+  input  wire             clk_pix,
+  input  wire             clk_ring,
+  input  wire             rst_pix_n,
+  input  wire             rst_ring_n,
+  input  wire             test_mode,
+  output wire             pix_rst_n,
+  output wire             pix_sync_rst_n,
+  output wire [LANES-1:0] lane_rst_n,
+  output wire             ring_reset_seen,
+  output wire             ring_rst_n,
+  output wire             ring_sync_rst_n,
+  output wire             pix_reset_seen
+);
+
+  // Pixel domain, asserted at once
+  lut_reset_sync u_pix_reset (
+    .clk       (clk_pix),
+    .rst_in_n  (rst_pix_n),
+    .test_mode (test_mode),
+    .rst_out_n (pix_rst_n)
+  );
+
+  // Pixel domain, asserted and released on clk_pix
+  // Logic that feeds the lanes or the FIFO pointers takes this one, so a reset edge never
+  // lands between two clock edges of the flops downstream.
+  wire pix_settled_n;
+
+  lut_sync_bit u_pix_sync (
+    .clk      (clk_pix),
+    .async_in (rst_pix_n),
+    .sync_out (pix_settled_n)
+  );
+
+  assign pix_sync_rst_n = test_mode ? rst_pix_n : pix_settled_n;
+
+  // Time the lane resets
+  // One register per lane, all loaded from the same synchronizer, so every lane enters and
+  // leaves reset at the same edge, one cycle after the top's own pixel logic.
+  reg [LANES-1:0] lane_timed_n;
+
+  always @(posedge clk_pix) begin
+    lane_timed_n <= {LANES{pix_settled_n}};
+  end
+
+  assign lane_rst_n = test_mode ? {LANES{rst_pix_n}} : lane_timed_n;
+
+  // Ring reset as seen on clk_pix
+  wire ring_seen_n;
+
+  lut_sync_bit u_ring_seen_sync (
+    .clk      (clk_pix),
+    .async_in (rst_ring_n),
+    .sync_out (ring_seen_n)
+  );
+
+  assign ring_reset_seen = test_mode ? ~rst_ring_n : ~ring_seen_n;
+
+  // Ring domain, asserted at once
+  lut_reset_sync u_ring_reset (
+    .clk       (clk_ring),
+    .rst_in_n  (rst_ring_n),
+    .test_mode (test_mode),
+    .rst_out_n (ring_rst_n)
+  );
+
+  // Ring domain, asserted and released on clk_ring
+  wire ring_settled_n;
+
+  lut_sync_bit u_ring_sync (
+    .clk      (clk_ring),
+    .async_in (rst_ring_n),
+    .sync_out (ring_settled_n)
+  );
+
+  assign ring_sync_rst_n = test_mode ? rst_ring_n : ring_settled_n;
+
+  // Pixel reset as seen on clk_ring
+  wire pix_seen_n;
+
+  lut_sync_bit u_pix_seen_sync (
+    .clk      (clk_ring),
+    .async_in (rst_pix_n),
+    .sync_out (pix_seen_n)
+  );
+
+  assign pix_reset_seen = test_mode ? ~rst_pix_n : ~pix_seen_n;
+
+endmodule
+
+`default_nettype wire

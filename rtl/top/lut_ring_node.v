@@ -1,0 +1,106 @@
+// Control ring node
+
+`default_nettype none
+
+module lut_ring_node #(
+  parameter [7:0] NODE = 8'h01
+) (
+  input  wire        clk_ring,
+  input  wire        rst_n,
+  input  wire        ring_in_valid,
+  input  wire [31:0] ring_in_data,
+  output reg         ring_out_valid,
+  output reg  [31:0] ring_out_data,
+  output wire        request,
+  output wire        request_write,
+  output wire [15:0] request_address,
+  output wire [31:0] request_data,
+  input  wire        request_done,
+  input  wire [31:0] read_value
+);
+
+  localparam [3:0] OP_WRITE = 4'd1;
+  localparam [3:0] OP_READ = 4'd2;
+  localparam [1:0] STATUS_REQUEST = 2'd0;
+  localparam [1:0] STATUS_DONE = 2'd1;
+  localparam [1:0] STATUS_REFUSED = 2'd2;
+
+  // Input stage
+  reg        in_valid;
+  reg [31:0] in_data;
+
+  always @(posedge clk_ring or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_data <= 32'd0;
+    end else begin
+      in_valid <= ring_in_valid;
+      in_data <= ring_in_data;
+    end
+  end
+
+  // Middle stage
+  reg        middle_valid;
+  reg        middle_header;
+  reg        middle_replace;
+  reg [31:0] middle_data;
+  reg [31:0] answer;
+
+  // Words alternate between header and data while the valid bit stays 1.
+  wire in_header = in_valid & ~(middle_valid & middle_header);
+
+  // Decide on the header in the middle stage, with its data word in the input stage
+  wire [7:0] header_node = middle_data[31:24];
+  wire [3:0] header_op = middle_data[23:20];
+  wire [1:0] header_status = middle_data[19:18];
+
+  assign request = middle_valid & middle_header & in_valid & (header_node == NODE) &
+                   ((header_op == OP_WRITE) | (header_op == OP_READ)) &
+                   (header_status == STATUS_REQUEST);
+  assign request_write = (header_op == OP_WRITE);
+  assign request_address = middle_data[15:0];
+  assign request_data = in_data;
+
+  always @(posedge clk_ring or negedge rst_n) begin
+    if (!rst_n) begin
+      middle_valid <= 1'b0;
+      middle_header <= 1'b0;
+      middle_replace <= 1'b0;
+      middle_data <= 32'd0;
+    end else begin
+      middle_valid <= in_valid;
+      middle_header <= in_header;
+      middle_replace <= request & ~request_write & request_done;
+      middle_data <= in_data;
+    end
+  end
+
+  // Hold the value read
+  always @(posedge clk_ring) begin
+    if (request) begin
+      answer <= read_value;
+    end
+  end
+
+  // Output stage
+  wire [1:0] outcome = request_done ? STATUS_DONE : STATUS_REFUSED;
+
+  always @(posedge clk_ring or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_out_valid <= 1'b0;
+      ring_out_data <= 32'd0;
+    end else begin
+      ring_out_valid <= middle_valid;
+      if (request) begin
+        ring_out_data <= {middle_data[31:20], outcome, middle_data[17:0]};
+      end else if (middle_replace) begin
+        ring_out_data <= answer;
+      end else begin
+        ring_out_data <= middle_data;
+      end
+    end
+  end
+
+endmodule
+
+`default_nettype wire
