@@ -42,14 +42,6 @@ set stream_inputs [get_ports {s_axis_*}]
 set stream_outputs [get_ports {m_axis_*}]
 set ring_inputs [get_ports {ring_in_*}]
 set ring_outputs [get_ports {ring_out_*}]
-set pixel_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
-  scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
-  scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22]
-  scan_in[23] scan_in[24]}]
-set pixel_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
-  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
-  scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20]
-  scan_out[21] scan_out[22] scan_out[23] scan_out[24]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [concat $stream_outputs $ring_outputs [get_ports scan_out*]]
 source /opt/signoff/sdc.tcl
@@ -69,12 +61,28 @@ set_output_delay {*}$ring -max 8.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # Scan ports, by the clock of their chain
-# The tester holds them quiet outside shift, so they get a short budget rather than the stream's.
-set_input_delay {*}$pixel -max 2.0 $pixel_scan_inputs
-set_input_delay {*}$pixel -min 0.0 $pixel_scan_inputs
-set_output_delay {*}$pixel -max 2.0 $pixel_scan_outputs
-set_output_delay {*}$pixel -min 0.0 $pixel_scan_outputs
-set_input_delay {*}$ring -max 2.0 [get_ports {scan_in[25]}]
-set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[25]}]
-set_output_delay {*}$ring -max 2.0 [get_ports {scan_out[25]}]
-set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[25]}]
+# The lanes' chains and the top's first chain (0 to 24) shift on the pixel clock, and every later
+# chain on the ring clock. The tester holds the ports quiet outside shift, so they get a short
+# budget rather than the stream's.
+set pixel_chains 25
+set pixel_scan_inputs {}
+set pixel_scan_outputs {}
+set ring_scan_inputs {}
+set ring_scan_outputs {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  if {$chain < $pixel_chains} {
+    lappend pixel_scan_inputs "scan_in\[$chain\]"
+    lappend pixel_scan_outputs "scan_out\[$chain\]"
+  } else {
+    lappend ring_scan_inputs "scan_in\[$chain\]"
+    lappend ring_scan_outputs "scan_out\[$chain\]"
+  }
+}
+set_input_delay {*}$pixel -max 2.0 [get_ports $pixel_scan_inputs]
+set_input_delay {*}$pixel -min 0.0 [get_ports $pixel_scan_inputs]
+set_output_delay {*}$pixel -max 2.0 [get_ports $pixel_scan_outputs]
+set_output_delay {*}$pixel -min 0.0 [get_ports $pixel_scan_outputs]
+set_input_delay {*}$ring -max 2.0 [get_ports $ring_scan_inputs]
+set_input_delay {*}$ring -min 0.0 [get_ports $ring_scan_inputs]
+set_output_delay {*}$ring -max 2.0 [get_ports $ring_scan_outputs]
+set_output_delay {*}$ring -min 0.0 [get_ports $ring_scan_outputs]

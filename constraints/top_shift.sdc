@@ -32,17 +32,29 @@ set_max_delay 9.0 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_cloc
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_ring]
 
+# Chains by clock
+# The lanes' chains and the top's first chain (0 to 24) shift on the pixel clock, and every later
+# chain on the ring clock.
+set pixel_chains 25
+set pixel_scan_inputs {}
+set pixel_scan_outputs {}
+set ring_scan_inputs {}
+set ring_scan_outputs {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  if {$chain < $pixel_chains} {
+    lappend pixel_scan_inputs "scan_in\[$chain\]"
+    lappend pixel_scan_outputs "scan_out\[$chain\]"
+  } else {
+    lappend ring_scan_inputs "scan_in\[$chain\]"
+    lappend ring_scan_outputs "scan_out\[$chain\]"
+  }
+}
+
 # Port drivers and loads
-set pixel_inputs [get_ports {s_axis_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
-  scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
-  scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22]
-  scan_in[23] scan_in[24]}]
-set pixel_outputs [get_ports {m_axis_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
-  scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
-  scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]
-  scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24]}]
-set ring_inputs [get_ports {ring_in_* scan_in[25]}]
-set ring_outputs [get_ports {ring_out_* scan_out[25]}]
+set pixel_inputs [concat [get_ports s_axis_*] [get_ports $pixel_scan_inputs]]
+set pixel_outputs [concat [get_ports m_axis_*] [get_ports $pixel_scan_outputs]]
+set ring_inputs [concat [get_ports ring_in_*] [get_ports $ring_scan_inputs]]
+set ring_outputs [concat [get_ports ring_out_*] [get_ports $ring_scan_outputs]]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [concat $pixel_outputs $ring_outputs]
 source /opt/signoff/sdc.tcl

@@ -1,4 +1,4 @@
-# Physical flow through placement
+# Physical flow
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -13,20 +13,28 @@ LANE_RTL ?= $(sort $(wildcard rtl/lane/*.v rtl/common/*.v))
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.v rtl/common/*.v))
 LANE_DIR := build/lane
 TOP_DIR := build/top
+VIEWS_DIR := build/views
 SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 LANE_MACRO_LIBS := $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(SRAM_LIBS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
-LANE_VIEWS := $(LANE_DIR)/lut_lane.lef $(LANE_DIR)/lut_lane_slow.lib $(LANE_DIR)/lut_lane_typ.lib \
-  $(LANE_DIR)/lut_lane_fast.lib
+CORNERS := slow typ fast
+LANE_VIEWS := $(LANE_DIR)/lut_lane.lef $(foreach corner,$(CORNERS),$(LANE_DIR)/lut_lane_$(corner).lib)
 
-FLOW_COMMON := flow/setup.tcl flow/tracks.tcl
+FLOW_COMMON := flow/setup.tcl flow/tracks.tcl $(FLOW_HOOKS)
 LANE_SETTINGS := $(FLOW_COMMON) flow/lane/settings.tcl
 TOP_SETTINGS := $(FLOW_COMMON) flow/top/settings.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/early_clock.tcl flow/report_cells.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/report_cells.tcl
+FINAL_SCRIPTS := flow/final.tcl flow/report_cells.tcl $(STREAM_SCRIPT)
+
+# Repair behind the clock tree sees both the slow and the fast corner
+REPAIR_CORNERS := STAGE_CORNERS="slow fast"
+
 stage = flow/run_stage.sh $(1)/$(2).stamp $(1)/$(2).log
 
-.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-abstract
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place
-.PHONY: flow-ci flow-check flow-clean
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-route lane-final lane-views
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-final top-views
+.PHONY: lane-abstract views flow-check flow-own-checks flow-early flow-slack flow-ci flow-clean
 
 # Lane
 lane-synth:
@@ -50,14 +58,32 @@ lane-place: lane-pdn
 	@$(call stage,$(LANE_DIR),place) "$(LANE_DIR)/pdn.odb $(LANE_SETTINGS) flow/place.tcl flow/stitch.tcl flow/report_cells.tcl constraints/lane_func.sdc" \
 	  "$(LANE_DIR)/place.odb $(LANE_DIR)/place.def" $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),flow/place.tcl)
 
-lane-abstract: lane-place
-	@for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner $(call stage,$(LANE_DIR),abstract_$$corner) "$(LANE_DIR)/place.odb $(LANE_SETTINGS) flow/abstract.tcl constraints/lane_func.sdc" \
-	    "$(LANE_DIR)/lut_lane_$$corner.lib" $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),flow/abstract.tcl) || exit 1; \
+lane-cts: lane-place
+	@$(call stage,$(LANE_DIR),cts) "$(LANE_DIR)/place.odb $(LANE_SETTINGS) $(CTS_SCRIPTS) constraints/lane_func.sdc" \
+	  "$(LANE_DIR)/cts.odb" $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),flow/cts.tcl,$(REPAIR_CORNERS))
+
+lane-route: lane-cts
+	@$(call stage,$(LANE_DIR),route) "$(LANE_DIR)/cts.odb $(LANE_SETTINGS) $(ROUTE_SCRIPTS) constraints/lane_func.sdc" \
+	  "$(LANE_DIR)/route.odb" $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),flow/route.tcl,$(REPAIR_CORNERS))
+
+lane-final: lane-route
+	@$(call stage,$(LANE_DIR),final) "$(LANE_DIR)/route.odb $(LANE_SETTINGS) $(FINAL_SCRIPTS) constraints/lane_func.sdc" \
+	  "$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.spef" \
+	  $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),flow/final.tcl,$(REPAIR_CORNERS))
+	@$(call stage,$(LANE_DIR),gds) "$(LANE_DIR)/final.odb $(LANE_SETTINGS) $(STREAM_SCRIPT)" \
+	  "$(LANE_DIR)/final.gds" $(call stream,lane,$(LANE_DIR),$(LANE_CPUS))
+
+# Views of the routed lane, one corner a session
+lane-views: lane-final
+	@for corner in $(CORNERS); do \
+	  $(call stage,$(LANE_DIR),views_$$corner) "$(LANE_DIR)/final.odb $(LANE_SETTINGS) flow/abstract.tcl constraints/lane_func.sdc" \
+	    "$(LANE_DIR)/lut_lane_$$corner.lib" $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),flow/abstract.tcl,VIEW_CORNER=$$corner) || exit 1; \
 	done
 
-# Top, with the placed lane's abstract
-top-synth: lane-abstract
+lane-abstract: lane-views
+
+# Top, with the routed lane's views
+top-synth: lane-views
 	@test -n "$(TOP_RTL)" || { echo "top-synth: no top RTL" >&2; exit 1; }
 	@$(call stage,$(TOP_DIR),synth) "$(TOP_RTL) $(LANE_RTL) $(SYNTH_SCRIPT) constraints/top_func.sdc $(LANE_DIR)/lut_lane_slow.lib" "$(TOP_DIR)/synth.v" \
 	  $(call synthesize,$(TOP_DIR),lut_top,$(TOP_RTL) $(LANE_RTL),constraints/top_func.sdc,$(LANE_DIR)/lut_lane_slow.lib,lut_lane,$(TOP_CPUS))
@@ -78,15 +104,70 @@ top-place: top-pdn
 	@$(call stage,$(TOP_DIR),place) "$(TOP_DIR)/pdn.odb $(LANE_VIEWS) $(TOP_SETTINGS) flow/place.tcl flow/stitch.tcl flow/report_cells.tcl constraints/top_func.sdc" \
 	  "$(TOP_DIR)/place.odb $(TOP_DIR)/place.def" $(call layout,top,$(TOP_DIR),$(TOP_CPUS),flow/place.tcl)
 
-# Floorplan and scan targets of both placed levels
+top-cts: top-place
+	@$(call stage,$(TOP_DIR),cts) "$(TOP_DIR)/place.odb $(LANE_VIEWS) $(TOP_SETTINGS) $(CTS_SCRIPTS) constraints/top_func.sdc" \
+	  "$(TOP_DIR)/cts.odb" $(call layout,top,$(TOP_DIR),$(TOP_CPUS),flow/cts.tcl,$(REPAIR_CORNERS))
+
+top-route: top-cts
+	@$(call stage,$(TOP_DIR),route) "$(TOP_DIR)/cts.odb $(LANE_VIEWS) $(TOP_SETTINGS) $(ROUTE_SCRIPTS) constraints/top_func.sdc" \
+	  "$(TOP_DIR)/route.odb" $(call layout,top,$(TOP_DIR),$(TOP_CPUS),flow/route.tcl,$(REPAIR_CORNERS))
+
+top-final: top-route lane-final
+	@$(call stage,$(TOP_DIR),final) "$(TOP_DIR)/route.odb $(LANE_VIEWS) $(TOP_SETTINGS) $(FINAL_SCRIPTS) constraints/top_func.sdc" \
+	  "$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef" \
+	  $(call layout,top,$(TOP_DIR),$(TOP_CPUS),flow/final.tcl,$(REPAIR_CORNERS))
+	@$(call stage,$(TOP_DIR),gds) "$(TOP_DIR)/final.odb $(LANE_DIR)/final.gds $(TOP_SETTINGS) $(STREAM_SCRIPT)" \
+	  "$(TOP_DIR)/final.gds" $(call stream,top,$(TOP_DIR),$(TOP_CPUS))
+
+# Views of the routed top, one corner a session
+TOP_VIEWS := $(TOP_DIR)/lut_top.lef $(foreach corner,$(CORNERS),$(TOP_DIR)/lut_top_$(corner).lib)
+
+top-views: top-final
+	@for corner in $(CORNERS); do \
+	  $(call stage,$(TOP_DIR),views_$$corner) "$(TOP_DIR)/final.odb $(LANE_VIEWS) $(TOP_SETTINGS) flow/abstract.tcl constraints/top_func.sdc" \
+	    "$(TOP_DIR)/lut_top_$$corner.lib" $(call layout,top,$(TOP_DIR),$(TOP_CPUS),flow/abstract.tcl,VIEW_CORNER=$$corner) || exit 1; \
+	done
+
+# Deliverables of each level: GDS, LEF, Liberty per corner, netlist, SPEF and SDC by mode
+views: lane-views top-views
+	@mkdir -p $(VIEWS_DIR)/lane $(VIEWS_DIR)/top
+	cp $(LANE_DIR)/final.gds $(LANE_DIR)/final.v $(LANE_DIR)/final.spef $(LANE_VIEWS) $(VIEWS_DIR)/lane/
+	cp constraints/lane_func.sdc constraints/lane_shift.sdc $(VIEWS_DIR)/lane/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_VIEWS) $(VIEWS_DIR)/top/
+	cp constraints/top_func.sdc constraints/top_shift.sdc $(VIEWS_DIR)/top/
+	@echo "views: written to $(VIEWS_DIR)"
+
+# Floorplan and scan check of both placed levels
 flow-check: lane-place top-place
 	@status=0; \
 	$(call layout,lane,$(LANE_DIR),$(LANE_CPUS),scripts/check_floorplan.tcl) || status=1; \
 	$(call layout,top,$(TOP_DIR),$(TOP_CPUS),scripts/check_floorplan.tcl) || status=1; \
 	exit $$status
 
-# What CI runs through placement
-flow-ci: lane-place top-place flow-check
+# Own checks of both routed levels: cells, utilization, scan enable, clock trees
+flow-own-checks: lane-final top-final
+	@status=0; \
+	for level in lane top; do \
+	  $(call layout,$$level,build/$$level,$(LANE_CPUS),scripts/check_cells.tcl) || status=1; \
+	  $(call layout,$$level,build/$$level,$(LANE_CPUS),scripts/check_clock.tcl) || status=1; \
+	done; \
+	exit $$status
+
+# Constraints of both placed levels against their limits
+flow-early: lane-place top-place
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/lane.toml --early $(LANE_DIR)/place.def --out build/signoff/lane.early
+	$(SIGNOFF) run signoff/top.toml --early $(TOP_DIR)/place.def --out build/signoff/top.early
+
+# Slack, limits, macros, supplies and routing of both routed levels, one run at a time
+FLOW_SIGNOFF_CHECKS := slack,electrical,constrained,sdc,macros,grid,routing
+
+flow-slack: lane-final top-final
+	$(SIGNOFF) run signoff/lane.toml --only $(FLOW_SIGNOFF_CHECKS) --out build/signoff/lane.flow
+	$(SIGNOFF) run signoff/top.toml --only $(FLOW_SIGNOFF_CHECKS) --out build/signoff/top.flow
+
+# What CI runs: both levels at full size through detailed routing, then the checks
+flow-ci: flow-check flow-own-checks flow-early flow-slack
 
 flow-clean:
-	rm -rf $(LANE_DIR)/* $(TOP_DIR)/*
+	rm -rf $(LANE_DIR)/* $(TOP_DIR)/* $(VIEWS_DIR)

@@ -6,21 +6,25 @@ load_stage pdn
 load_timing
 
 # Repair cells
-# The late kit bans single-drive buffers and every delay cell, so repair never takes them.
-set_dont_use {sg13g2_buf_1 sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}
+set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global placement
 global_placement -timing_driven -density $place_density -random_seed 1
 
 # Stitch the scan chains by location
+set scan_chain_ports [own_scan_chains $own_chain_clocks]
 stitch_scan_chains $scan_chain_ports $scan_chain_limit $first_stage_pattern
+
+# Buffer every port, so that no port meets logic directly
+buffer_ports
 
 # Repair slew, capacitance and fanout, scan enable included
 estimate_parasitics -placement
 repair_design
 
 # Legalize
+join_fences
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -8,6 +8,7 @@ set buffer_count 0
 set flop_count 0
 set logic_count 0
 set hold_area 0.0
+set hold_count 0
 set banned {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -16,10 +17,11 @@ foreach inst [$block getInsts] {
   if {[regexp {^sg13g2_(fill|decap)} $name]} continue
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^sg13g2_dlygate} $name]} {
+  if {[regexp {^sg13g2_dlygate} $name] || [string match $hold_cell_pattern [$inst getName]]} {
+    incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }
-  if {$name in {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1}} {
+  if {$name in $late_kit_banned} {
     dict incr banned $name
   }
   if {[regexp {^sg13g2_(buf|inv)_} $name]} {
@@ -42,5 +44,5 @@ set banned_total [tcl::mathop::+ 0 {*}[dict values $banned]]
 puts [format "cells: logic %d, buffers and inverters %d, flops %d, standard-cell area %.0f um2" \
   $logic_count $buffer_count $flop_count $cell_area]
 puts [format "cells: utilization %.1f%% of %.0f um2 of rows" [expr {100.0 * $cell_area / $site_area}] $site_area]
-puts [format "cells: hold cells %.0f um2, %.2f%% of standard-cell area" $hold_area [expr {100.0 * $hold_area / $cell_area}]]
+puts [format "cells: hold cells %d, %.0f um2, %.2f%% of standard-cell area" $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}]]
 puts "cells: banned cells $banned_total $banned"

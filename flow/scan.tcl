@@ -5,7 +5,7 @@ load_stage floorplan
 
 # Replace every flip-flop by its scan twin
 # This runs before the power grid because the kit's scan flops cannot be swapped in once the grid
-# exists. The flop keeps its name, and its scan data input stays open until stitching.
+# exists. The flop keeps its name and its fence, and its scan data input stays open until stitching.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
@@ -18,6 +18,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $scan_twins [$old_master getName]]} continue
   set new_master [$db findMaster [dict get $scan_twins [$old_master getName]]]
   set name [$inst getName]
+  set group [$inst getGroup]
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -27,6 +28,9 @@ foreach inst [$block getInsts] {
   }
   odb::dbInst_destroy $inst
   set twin [odb::dbInst_create $block $new_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $twin
+  }
   dict for {pin net} $connections {
     [$twin findITerm $pin] connect $net
   }

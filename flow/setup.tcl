@@ -8,6 +8,21 @@ source flow/$level/settings.tcl
 
 set_thread_count $::env(THREADS)
 
+# Build the clock trees
+# The tool layer may replace this with a tree that also builds the pins clocked apart.
+proc build_clock_tree {buffers skew_limit} {
+  clock_tree_synthesis -sink_clustering_size 8 -max_skew $skew_limit -buf_list $buffers
+}
+# Repair timing on extracted wires
+# The tool layer may replace this with a repair that routes its changes again.
+proc repair_after_route {setup_margin hold_margin rules} {
+  puts "route: no repair on extracted wires"
+}
+
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+
 # Technology, cells and macros
 # The platform's technology LEF is the one that sign-off reads, so the DEF's via rules match it.
 # A macro's LEF comes from the platform where it has one, else from the kit, as sign-off takes it.
@@ -24,17 +39,40 @@ foreach view $block_lefs {
   read_lef $view
 }
 
-# Timing views of one corner, the slow one unless a stage asks for another
-set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
+# Timing views
+# A stage reads the slow corner alone unless it names others in STAGE_CORNERS, so that repair after
+# the clock tree sees hold at the fast corner too. A view of the level is written from one corner
+# (VIEW_CORNER), each in a session of its own.
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set macro_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
-foreach macro $macro_masters {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corners $corner].lib
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners [list $::env(VIEW_CORNER)]
+} elseif {[info exists ::env(STAGE_CORNERS)]} {
+  set corners $::env(STAGE_CORNERS)
+} else {
+  set corners slow
 }
-foreach view $block_libs {
-  read_liberty [string map [list _slow.lib _$corner.lib] $view]
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
+foreach view_corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  read_liberty {*}$scope $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $view_corner].lib
+  foreach macro $macro_masters {
+    read_liberty {*}$scope $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corners $view_corner].lib
+  }
+  foreach view $block_libs {
+    read_liberty {*}$scope [string map [list _slow.lib _$view_corner.lib] $view]
+  }
+}
+
+# Cells that the late kit bans, and the names that hold repair gives its buffers
+set late_kit_banned {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1}
+set hold_cell_pattern hold*
+
+# Clock edges at the register pins, at the typical corner
+set clock_slew_limit 0.150
 
 # Load the design of an earlier stage
 proc load_stage {name} {
@@ -43,11 +81,23 @@ proc load_stage {name} {
 }
 
 # Read constraints and wire values
-proc load_timing {} {
+# Behind the clock tree the port budgets count from the registers' mean clock arrival, which the SDC
+# finds only once clock_tree_built is set.
+proc load_timing {{tree 0}} {
   global sdc platform
+  set ::clock_tree_built $tree
   read_sdc $sdc
+  if {$tree} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform/setRC.tcl
 }
+
+# Cells that no step may add
+# The late kit bans single-drive buffers and every delay cell, and the rest are fill, probes or
+# gates without a test enable.
+set dont_use_cells {sg13g2_buf_1 sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp
+  sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
 
 # Save a stage
 proc save_stage {name} {
@@ -97,6 +147,39 @@ proc scan_cell_area {} {
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
   return $area
+}
+
+# Keep new cells in the fence where they were placed
+# Buffers that repair and the clock tree add belong to no group, and the legalizer would push them
+# out of every fence into the nearest free rows, which are the channel's. A cell just outside a
+# fence joins it too, such as a port buffer placed on its pin at the die's edge.
+proc join_fences {{reach 20.0}} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set best $reach
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+        set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+        if {max($dx, $dy) <= $best} {
+          set best [expr {max($dx, $dy)}]
+          set nearest $region
+        }
+      }
+    }
+    if {$nearest ne ""} {
+      [lindex [$nearest getGroups] 0] addInst $inst
+      incr joined
+    }
+  }
+  if {$joined} {
+    puts "fences: $joined new cells kept in their fences"
+  }
 }
 
 # Snap a length to a pitch, rounding up

@@ -31,6 +31,47 @@ proc pin_net {block iterm name} {
   return $net
 }
 
+# Chains of the level's own flops, from the netlist's scan ports
+# A scan input that already reaches a block's pin, directly or through buffers, belongs to a chain
+# through that block and is left alone. The own chains take their clocks from the list in order,
+# and the last clock serves every further chain.
+proc reaches_block {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} { return 1 }
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+  }
+  return 0
+}
+
+proc own_scan_chains {clocks} {
+  set block [ord::get_db_block]
+  set indexes {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} { lappend indexes $index }
+  }
+  set chains {}
+  foreach index [lsort -integer $indexes] {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    if {$net ne "NULL" && [reaches_block $net]} continue
+    set clock [lindex $clocks [expr {min([llength $chains], [llength $clocks] - 1)}]]
+    lappend chains [list "scan_in\[$index\]" "scan_out\[$index\]" $clock]
+  }
+  if {![llength $chains]} {
+    error "scan: no scan ports for the level's own chains"
+  }
+  return $chains
+}
+
 # Stitch the scan flops of each clock into chains by location
 # Each clock's flops are cut into horizontal stripes of equal count, one for each of its chains, and
 # each chain runs west to east through its stripe. A chain never ends on the first stage of a

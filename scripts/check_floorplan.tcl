@@ -5,8 +5,10 @@ set build $::env(LEVEL_DIR)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 source flow/setup.tcl
 source flow/stitch.tcl
+source scripts/wires.tcl
 load_stage $stage
 puts "check: $level, $build/$stage.odb"
+set scan_chain_ports [own_scan_chains $own_chain_clocks]
 
 set failures 0
 proc fail {text} {
@@ -80,9 +82,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [odb::getWireShapes $wire] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $signal_top} { incr above }
+    foreach segment [wire_segments $wire] {
+      if {[[lindex $segment 0] getRoutingLevel] > $signal_top} { incr above }
     }
   }
 }
@@ -235,8 +236,9 @@ if {$level eq "lane"} {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [odb::getWireShapes $wire] {
-        if {[overlaps [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]] $keep_out_box]} {
+      foreach segment [wire_segments $wire] {
+        lassign $segment layer x0 y0 x1 y1
+        if {[overlaps [list [um $x0] [um $y0] [um $x1] [um $y1]] $keep_out_box]} {
           lappend inside "[$net getName] wire"
         }
       }

@@ -36,38 +36,164 @@ foreach inst $lanes place $lane_places {
   puts [format "top floorplan: %s at %.2f %.2f %s" [$inst getName] $x $y $orientation]
 }
 
-# Region for the top's own logic at the north end of the east strip
+# Split the top's cells between the input register and the rest
+# The input register takes its named cells and every unnamed gate whose loads are all its own, such
+# as the sideband's AND gates, which synthesis leaves outside the module's names.
+set input_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [string match $input_pattern [$inst getName]]} {
+    dict set input_cells [$inst getName] $inst
+  }
+}
+if {![dict size $input_cells]} {
+  error "top floorplan: no cells match the input register's $input_pattern"
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $input_cells [$inst getName]]} continue
+    set loads 0
+    set own 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} continue
+        incr loads
+        if {[dict exists $input_cells [[$load getInst] getName]]} { incr own }
+      }
+      if {[llength [[$iterm getNet] getBTerms]]} { set own -1 }
+    }
+    if {$loads > 0 && $own == $loads} {
+      dict set input_cells [$inst getName] $inst
+      set grown 1
+    }
+  }
+}
+
+# Take the lanes' own copies of the configuration broadcast out of the east region
+# A copy that loads one lane of the west column joins the input register in the west strip, and
+# one of the east column goes to the junction of the channels. The channel east of the junction
+# then carries the shared bus once instead of four copies.
+proc loaded_blocks {net} {
+  set blocks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend blocks $inst
+      } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+  }
+  lsort -unique $blocks
+}
+set junction_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $input_cells [$inst getName]]} continue
+  set copy 0
+  foreach pattern $lane_copy_patterns {
+    if {[string match $pattern [$inst getName]]} { set copy 1 }
+  }
+  if {!$copy} continue
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set loaded [loaded_blocks [$output getNet]]
+  if {[llength $loaded] != 1} continue
+  if {abs([ord::dbu_to_microns [lindex [[lindex $loaded 0] getLocation] 0]] - $west_strip) < 0.01} {
+    dict set input_cells [$inst getName] $inst
+  } else {
+    dict set junction_cells [$inst getName] $inst
+  }
+}
+set input_cells [dict values $input_cells]
+set junction_cells [dict values $junction_cells]
+set east_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [lsearch -exact $input_cells $inst] < 0 && [lsearch -exact $junction_cells $inst] < 0} {
+    lappend east_cells $inst
+  }
+}
+
+# Size the east region for the target utilization, at the north end of the strip
+# The region counts the buffers that placement repair and the clock tree will add, since the rows
+# nearest to it are those of the channel, which must keep room for the lanes' wires.
 set cell_area [scan_cell_area]
+foreach inst [concat $input_cells $junction_cells] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area - [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
 set region_x0 [expr {ceil(($keep_out_x + $region_margin) / $site_width) * $site_width}]
 set region_x1 [expr {floor(($die_w - $region_margin) / $site_width) * $site_width}]
 set region_y1 [expr {floor(($die_h - $region_margin) / $row_height) * $row_height}]
-set region_h [snap_up [expr {$cell_area / $target_utilization / ($region_x1 - $region_x0)}] $row_height]
+set region_h [snap_up [expr {$cell_area * (1 + $repair_allowance) / $target_utilization / ($region_x1 - $region_x0)}] $row_height]
 set region_y0 [expr {$region_y1 - $region_h}]
 if {$region_y0 < $keep_out + $region_margin} {
   error [format "top floorplan: the region of %.2f um reaches the keep-out" $region_h]
 }
-puts [format "top floorplan: cells %.0f um2 with scan flops, region %.2f x %.2f um" \
+puts [format "top floorplan: east cells %.0f um2 with scan flops, region %.2f x %.2f um" \
   $cell_area [expr {$region_x1 - $region_x0}] $region_h]
 
-# Rows only in the region
+# Rows
+# Rows lie only in the east region, the west strip and the horizontal channel. The strip holds the
+# input register beside its pins, and the channel gives repeaters room on the way to the east lanes
+# and back from the west lanes. The rest of the die takes no cells.
 set site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
   odb::dbRow_destroy $row
 }
-set sites [expr {round(($region_x1 - $region_x0) / $site_width)}]
-set rows [expr {round($region_h / $row_height)}]
-for {set index 0} {$index < $rows} {incr index} {
-  set orientation [expr {$index % 2 ? "MX" : "R0"}]
-  odb::dbRow_create $block ROW_$index $site [ord::microns_to_dbu $region_x0] \
-    [ord::microns_to_dbu [expr {$region_y0 + $index * $row_height}]] $orientation HORIZONTAL \
-    $sites [$site getWidth]
+proc add_rows {name x0 y0 x1 y1} {
+  global block site site_width row_height
+  set first [expr {int(ceil($y0 / $row_height - 1e-6))}]
+  set last [expr {int(floor($y1 / $row_height + 1e-6))}]
+  set sites [expr {int(floor(($x1 - $x0) / $site_width + 1e-6))}]
+  for {set index $first} {$index < $last} {incr index} {
+    set orientation [expr {$index % 2 ? "MX" : "R0"}]
+    odb::dbRow_create $block ${name}_$index $site [ord::microns_to_dbu $x0] \
+      [ord::microns_to_dbu [expr {$index * $row_height}]] $orientation HORIZONTAL $sites [$site getWidth]
+  }
+  puts [format "top floorplan: %d rows of %d sites in the %s" [expr {$last - $first}] $sites $name]
 }
+set lane_ys [lsort -real -unique [lmap inst $lanes { ord::dbu_to_microns [lindex [$inst getLocation] 1] }]]
+set lanes_y0 [lindex $lane_ys 0]
+set channel_y0 [expr {$lanes_y0 + $lane_h}]
+set channel_y1 [lindex $lane_ys end]
+set lanes_y1 [expr {$channel_y1 + $lane_h}]
+add_rows east $region_x0 $region_y0 $region_x1 $region_y1
+add_rows west_south 0 $lanes_y0 $west_strip $channel_y0
+add_rows west_north 0 $channel_y1 $west_strip $lanes_y1
 
-# Block placement outside the region
-create_blockage -region [list 0 0 $region_x0 $die_h]
-create_blockage -region [list $region_x0 0 $die_w $region_y0]
-create_blockage -region [list $region_x0 $region_y1 $die_w $die_h]
-create_blockage -region [list $region_x1 $region_y0 $die_w $region_y1]
+# The channel's rows run from the west edge into the east strip. Their rails are what joins the
+# straps of the west strip, the channel and the east strip into one grid, so the east strip keeps
+# them under a placement blockage.
+add_rows channel 0 $channel_y0 $region_x1 $channel_y1
+create_blockage -region [list $keep_out_x $channel_y0 $die_w $channel_y1]
+
+# Fence the input register into the west strip and the rest into the east region
+# The fences take only the synthesized cells. Buffers and clock cells that later steps add may go
+# wherever a row is free, which keeps the channel for the repeaters.
+set junction_x [expr {$west_strip + $lane_w + $channel / 2}]
+set junction_box [list [expr {$junction_x - $junction_reach}] $channel_y0 [expr {$junction_x + $junction_reach}] $channel_y1]
+foreach {name cells box} [list west $input_cells [list 0 $lanes_y0 $west_strip $lanes_y1] \
+                              junction $junction_cells $junction_box \
+                              east $east_cells [list $region_x0 $region_y0 $region_x1 $region_y1]] {
+  if {![llength $cells]} continue
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts "top floorplan: [llength $cells] cells fenced into the $name region"
+}
 
 # Keep-out for the chip's PLL: no placement and no metal on any layer
 create_blockage -region [list $keep_out_x 0 $die_w $keep_out]
@@ -102,8 +228,8 @@ proc place_edge_pins {patterns edge layer low high pitch} {
 # West: stream input, clocks and resets along the whole edge
 place_edge_pins $west_pins west $pin_layer_horizontal $south_strip [expr {$die_h - $south_strip}] 10.08
 
-# East: stream output above the keep-out
-place_edge_pins $east_pins east $pin_layer_horizontal [expr {$keep_out + 20}] $die_h 10.08
+# East: stream output beside the east region, which holds the output register
+place_edge_pins $east_pins east $pin_layer_horizontal $region_y0 $region_y1 10.08
 
 # North: ring above the east strip, scan above the vertical channel
 place_edge_pins $north_ring_pins north $pin_layer_vertical $keep_out_x $die_w 4.8

@@ -11,21 +11,17 @@ set lanes [instances_of $lane_master]
 set lane_x [ord::dbu_to_microns [lindex [[lindex $lanes 0] getLocation] 0]]
 set strap_offset [expr {fmod($lane_x + $lane_strap_offset, $strap_pitch)}]
 
-# Metal5 tie pairs in the south strip and the channel, one lane pitch apart
-set lane_h [ord::dbu_to_microns [[[lindex $lanes 0] getMaster] getHeight]]
-set lane_ys [lsort -real [lmap inst $lanes { ord::dbu_to_microns [lindex [$inst getLocation] 1] }]]
-set tie_pitch [expr {[lindex $lane_ys end] - [lindex $lane_ys 0]}]
-set tie_offset [expr {([lindex $lane_ys 0] + $lane_h + [lindex $lane_ys end]) / 2 - $tie_pitch - 5.0}]
-
-# Rails in the region, TopMetal1 straps as the top's supply pins, and Metal5 straps in the strips
-# and the channel that tie the TopMetal1 straps together (none in the north strip, which would cut
-# the region's rails off their straps)
+# Rails in the rows and TopMetal1 straps as the top's supply pins
+# The channel's rails tie the straps of the strips and the channel together, so the grid needs no
+# strap across the die below TopMetal1.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 4.0 -spacing 2.0 -pitch $tie_pitch -offset $tie_offset -number_of_straps 2
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
+
+# One pair of TopMetal1 straps over the west strip, whose rows no lane-pitch strap reaches
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $west_strap_spacing \
+  -pitch $strap_pitch -offset $west_strap_offset -number_of_straps 1
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 pdngen
 

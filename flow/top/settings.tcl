@@ -4,6 +4,7 @@ set design_top lut_top
 set sdc constraints/top_func.sdc
 set macro_masters {}
 set block_lefs [list build/lane/lut_lane.lef]
+set block_gds [list build/lane/final.gds]
 set block_libs [list build/lane/lut_lane_slow.lib]
 
 # Floorplan
@@ -11,12 +12,22 @@ set block_libs [list build/lane/lut_lane_slow.lib]
 # straps line up with both lane columns.
 set lane_master lut_lane
 set channel 36.96
-set west_strip 14.4
+# The west strip holds one scan flop (16.8 um) a row, and at 17.28 um the die stays within 7.0 mm2.
+set west_strip 17.28
 set east_strip 350.0
 set keep_out 350.0
 set aspect 0.8
 set target_utilization 0.64
+# Placement repair and the clock tree added about a third to the top's synthesized cell area.
+set repair_allowance 0.35
 set region_margin 4.8
+set input_pattern u_split.*
+# Registers repeated for each lane, placed beside their lane, and how far the junction's fence
+# reaches along the channel on either side of the junction
+set lane_copy_patterns {u_broadcast.cfg_data* u_broadcast.cfg_valid* u_broadcast.cfg_start*}
+set junction_reach 150.0
+set macro_halo_x 0.0
+set macro_halo_y 0.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
@@ -29,26 +40,58 @@ set east_pins {m_axis_tvalid m_axis_tuser m_axis_tlast m_axis_tdata*}
 set north_ring_pins {ring_in_valid ring_in_data* ring_out_valid ring_out_data*}
 set north_scan_pins {scan_en test_mode scan_in* scan_out*}
 
-# Routing
-set signal_layers Metal2-TopMetal1
-set clock_layers Metal2-Metal5
-
 # Power grid, matching the lane's straps
 set strap_width 2.2
 set strap_pitch 77.28
 set lane_strap_offset 20.0
+set west_strap_offset 2.4
+set west_strap_spacing 7.88
 
 # Scan chains of the top's own flops
 set scan_chain_limit 1000
-set scan_chain_ports {
-  {scan_in[24] scan_out[24] clk_pix}
-  {scan_in[25] scan_out[25] clk_ring}
-}
+# The first own chain (24, after the lanes' 24) shifts on the pixel clock and every later one on the
+# ring clock.
+set own_chain_clocks {clk_pix clk_ring}
 # First stages of the synchronizer wrappers (lut_sync_bit, lut_reset_sync) are their capture registers
 set first_stage_pattern {*.capture*}
 
 # Placement
 set place_density 0.70
+
+# Clock tree
+# The top's input registers lead by 0.6 ns, which covers hold against the inputs' minimum delay of
+# 0. The lead is twice the lane's because the top's clock latency of about 3 ns loses 0.3 ns of hold
+# to the 5% derates alone. The output registers stay on the tree, since a lag of 0.2 ns cost 130
+# hold buffers on the lanes' outputs, and the lanes stay on it too: a lag of 0.3 ns moved 300 hold
+# buffers from the lanes' outputs to their inputs.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_skew_limit 0.15
+set clock_spread_limit 0.3
+set macro_clock clk_pix
+set macro_clock_masters {lut_lane}
+set macro_clock_pin clk_pix
+set macro_clock_advance 0
+set input_clock_advance 0.6
+# Only registers that an input loads directly are clocked early. With those behind one gate too
+# (the stream's sideband flops), the mean arrival moved with them and hold buffers rose to 1,688.
+set input_logic_depth 0
+set output_clock_delay 0
+set quiet_outputs {scan_out*}
+set quiet_inputs {clk_pix clk_ring rst_pix_n rst_ring_n scan_en test_mode}
+
+# Repair
+# Hold repair pads ends that meet hold narrowly unless the margin is just under 0, and that padding
+# alone took 500 buffers, 3% of the top's cell area, against the 2% that the specification allows
+# for hold cells.
+set setup_margin 0.05
+set hold_margin -0.001
+
+# Routing
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4-TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Floorplan check
 set utilization_limit 0.80

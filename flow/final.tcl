@@ -1,0 +1,36 @@
+# Final stage
+
+source flow/setup.tcl
+load_stage route
+load_timing 1
+
+# Save the routed layout
+# The database and DEF are written before extraction, which drops the router's patches.
+save_stage final
+write_verilog $build/final.v
+write_sdc $build/final.sdc
+
+# Extract and time every corner of the session
+puts "final: extracting parasitics"
+set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/final.spef
+
+# Reports
+source flow/report_cells.tcl
+report_clock_latency -digits 3
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+foreach view_corner $corners {
+  puts "final: worst paths of each group at the $view_corner corner"
+  report_checks -path_delay max -corner $view_corner -group_path_count 1 -format end
+  report_checks -path_delay min -corner $view_corner -group_path_count 1 -format end
+}
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
