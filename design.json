@@ -89,6 +89,7 @@
   "spec": "doc/interface.rst",
   "model": "model/lut_model.py",
   "macros": [
+    "lut_lane",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_1024x64_c2_bm_bist"
   ],
