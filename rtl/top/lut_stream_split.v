@@ -13,23 +13,32 @@ module lut_stream_split #(
   input  wire                s_axis_tuser,
   input  wire                s_axis_tlast,
   output reg  [LANES-1:0]    px_valid,
-  output reg  [LANES-1:0]    px_sof,
-  output reg  [LANES-1:0]    px_eol,
+  output wire [LANES-1:0]    px_sof,
+  output wire [LANES-1:0]    px_eol,
   output wire [48*LANES-1:0] px_data
 );
 
   // Capture the sideband once per lane
+  // The side bits are taken raw and qualified after the register, so that every input
+  // register sees its port directly and none hides behind a gate from the clock tree's
+  // early clocking of the input registers.
+  reg [LANES-1:0] user;
+  reg [LANES-1:0] last;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       px_valid <= {LANES{1'b0}};
-      px_sof <= {LANES{1'b0}};
-      px_eol <= {LANES{1'b0}};
+      user <= {LANES{1'b0}};
+      last <= {LANES{1'b0}};
     end else begin
       px_valid <= {LANES{s_axis_tvalid}};
-      px_sof <= {LANES{s_axis_tvalid & s_axis_tuser}};
-      px_eol <= {LANES{s_axis_tvalid & s_axis_tlast}};
+      user <= {LANES{s_axis_tuser}};
+      last <= {LANES{s_axis_tlast}};
     end
   end
+
+  assign px_sof = px_valid & user;
+  assign px_eol = px_valid & last;
 
   // Capture each lane's pixel on a valid beat
   genvar lane;
