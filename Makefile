@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test model-test cases bench-top bench-lane function-top function-lane ci clean
+.PHONY: all test model-test cases bench-top bench-lane function-top function-lane clean
 
 all: test
 
@@ -21,21 +21,23 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# Check lock, design and bench at each level
+# Check lock, design, bench, coverage and mutants at each level
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+function-top:
+	$(SIGNOFF) run signoff/top.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/top.function
+
+function-lane:
+	$(SIGNOFF) run signoff/lane.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/lane.function
+
+# Check lock, design and bench alone, for a quick run while editing
 bench-top:
 	$(SIGNOFF) run signoff/top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/top.bench
 
 bench-lane:
 	$(SIGNOFF) run signoff/lane.toml -j $(JOBS) --only lock,design,bench --out build/signoff/lane.bench
 
-# Add coverage and mutants to the bench checks
-function-top:
-	$(SIGNOFF) run signoff/top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/top.function
-
-function-lane:
-	$(SIGNOFF) run signoff/lane.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/lane.function
-
-test: model-test bench-top bench-lane
+test: model-test function-top function-lane
 
 clean:
 	rm -rf build/*

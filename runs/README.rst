@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Slack is at the slow corner with 5% OCV and the specification's uncertainty, from the flow's own timing at placement and from sign-off's timing once routed. Hold is the worst hold slack over the slow and fast corners. Area is the placed or routed standard-cell area. A run that decided something has a record below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Router DRC
+     - Std-cell area (um2)
+     - Record
+   * - 1
+     - lane
+     - placement
+     - +0.548
+     - 0
+     - -0.535 (no tree)
+     - not run
+     - not run
+     - 573,000 (82.0% of rows)
+     - `First placement <first_placement.rst>`_
+   * - 1
+     - top
+     - placement
+     - -0.020
+     - -0.081
+     - +0.196 (no tree)
+     - not run
+     - not run
+     - 163,200
+     - `First placement <first_placement.rst>`_
+   * - 2
+     - lane
+     - routed, GDS
+     - +1.156
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 596,161
+     - `First route <first_route.rst>`_
+   * - 2
+     - top
+     - routed, GDS
+     - +2.342
+     - 0
+     - -0.090 (8 ends)
+     - 0
+     - 0
+     - 169,779
+     - `First route <first_route.rst>`_
+   * - 3
+     - top
+     - routed, GDS
+     - +1.81 (flow)
+     - 0
+     - 0.000 (flow)
+     - 0
+     - 0
+     - 180,800
+     - `First route <first_route.rst>`_
+
+Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit, which the next run addresses.
