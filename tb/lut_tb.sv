@@ -400,10 +400,20 @@ module lut_tb;
   int latency_min = 1 << 30;
   int latency_max = -1;
 
-  always @(negedge rst_pix_n) last_tdata = '0;
+  // Outputs are judged only once each reset has acted.
+  bit pix_reset_seen = 0;
+  bit ring_reset_seen = 0;
+
+  always @(negedge rst_pix_n) begin
+    last_tdata = '0;
+    pix_reset_seen = 1;
+  end
+
+  always @(negedge rst_ring_n) ring_reset_seen = 1;
 
   always @(posedge clk_pix) begin
-    if (rst_pix_n !== 1'b1) begin
+    if (!pix_reset_seen) begin
+    end else if (rst_pix_n !== 1'b1) begin
       if (pix_edge > 3 && {m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata} !== '0)
         fail($sformatf("m_axis not 0 in pixel reset (valid %b data %h)", m_axis_tvalid, m_axis_tdata));
     end else begin
@@ -591,7 +601,8 @@ module lut_tb;
 
     // compare the output with the word sampled three edges ago
     previous = int'((ring_edge + 5) % 8);
-    if (rst_ring_n !== 1'b1) begin
+    if (!ring_reset_seen) begin
+    end else if (rst_ring_n !== 1'b1) begin
       if (ring_edge > 3 && (ring_out_valid !== 1'b0 || ring_out_data !== '0)) fail("ring_out not 0 in ring reset");
     end else if (ring_edge >= 3) begin
       if (!history_handled[previous]) begin
@@ -804,34 +815,6 @@ module lut_tb;
   endtask
 
   // stimulus
-  function automatic logic [15:0] random_fp16();
-    int pick;
-    pick = $urandom_range(99);
-    if (pick < 70) return {1'b0, 5'($urandom_range(7, 23)), 10'($urandom)};
-    if (pick < 80) return {1'b0, 5'($urandom_range(1, 30)), 10'($urandom)};
-    if (pick < 85) return {1'b1, 15'($urandom)};
-    if (pick < 88) return {1'b0, 5'd0, 10'($urandom)};
-    if (pick < 91) return 16'h7C00;
-    if (pick < 94) return {1'($urandom), 5'd31, 10'($urandom_range(1, 1023))};
-    if (pick < 97) return 16'h0000;
-    return 16'h7BFF;
-  endfunction
-
-  function automatic logic [191:0] random_data();
-    logic [191:0] data;
-    for (int i = loop_base; i < 12; i++) data[16 * i +: 16] = random_fp16();
-    return data;
-  endfunction
-
-  function automatic logic [191:0] probe_data(int point0, int point1, int point2, int point3);
-    int points [4];
-    logic [191:0] data;
-    points = '{point0, point1, point2, point3};
-    for (int lane = loop_base; lane < 4; lane++)
-      data[48 * lane +: 48] = probe_pixel(points[lane] >> 8, (points[lane] >> 4) & 15, points[lane] & 15);
-    return data;
-  endfunction
-
   // Lines of random pixels, each ending with tlast, with hblank idle cycles after each line.
   function automatic void push_frame(int lines, int beats, int hblank);
     for (int line = loop_base; line < lines; line++) begin

@@ -247,4 +247,33 @@ package lut_tb_pkg;
     return point[8] && point[4];
   endfunction
 
+  // stimulus
+  function automatic logic [15:0] random_fp16(); /*verilator no_inline_task*/
+    int pick;
+    pick = $urandom_range(99);
+    if (pick < 70) return {1'b0, 5'($urandom_range(7, 23)), 10'($urandom)};
+    if (pick < 80) return {1'b0, 5'($urandom_range(1, 30)), 10'($urandom)};
+    if (pick < 85) return {1'b1, 15'($urandom)};
+    if (pick < 88) return {1'b0, 5'd0, 10'($urandom)};
+    if (pick < 91) return 16'h7C00;
+    if (pick < 94) return {1'($urandom), 5'd31, 10'($urandom_range(1, 1023))};
+    if (pick < 97) return 16'h0000;
+    return 16'h7BFF;
+  endfunction
+
+  function automatic logic [191:0] random_data(); /*verilator no_inline_task*/
+    logic [191:0] data;
+    for (int i = 0; i < 12; i++) data[16 * i +: 16] = random_fp16();
+    return data;
+  endfunction
+
+  function automatic logic [191:0] probe_data(int point0, int point1, int point2, int point3); /*verilator no_inline_task*/
+    int points [4];
+    logic [191:0] data;
+    points = '{point0, point1, point2, point3};
+    for (int lane = 0; lane < 4; lane++)
+      data[48 * lane +: 48] = probe_pixel(points[lane] >> 8, (points[lane] >> 4) & 15, points[lane] & 15);
+    return data;
+  endfunction
+
 endpackage
