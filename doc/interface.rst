@@ -333,7 +333,7 @@ Write queue
 
 Each lane keeps an in-order queue of 8 writes. ``cfg_busy`` is 1 while 3 or more entries are in use. That leaves room for every write that the top can have started before it sees ``cfg_busy``, so the queue never overflows, and table writes keep streaming at the ring's rate during blanking. The writes are applied in order, one at a time, from the head of the queue:
 
-- A register write is applied to the shadow registers in the cycle after it reaches the head, unless a commit is being applied (see below), in which case it waits.
+- A register write is applied to the shadow registers in the cycle after it reaches the head, unless a commit is armed or still travelling down the pipeline (see below), in which case it waits.
 - A table write waits for idle slots as described above.
 - A commit write arms the commit and leaves the queue.
 
@@ -342,7 +342,7 @@ With continuous video and no idle slot, a table write waits at the head and hold
 Commit
 ~~~~~~
 
-Lane registers are written into shadow registers. A commit write arms a copy of all shadow registers into the active registers, which the pixel pipeline uses. The copy takes effect with the first pixel of a frame (``tuser`` 1) that enters the lane after the commit was armed: that pixel and every later one use the new settings, and every earlier pixel uses the old ones. Configuration therefore never changes inside a frame. While the armed settings travel down the pipeline with the frame's first pixel (at most 24 cycles), register writes wait at the head of the queue. A commit that lands within a few cycles of a frame start takes effect either at that frame or at the next one. In both cases each frame uses one set of settings.
+Lane registers are written into shadow registers. A commit write arms a copy of all shadow registers into the active registers, which the pixel pipeline uses. The copy takes effect with the first pixel of a frame (``tuser`` 1) that enters the lane after the commit was armed: that pixel and every later one use the new settings, and every earlier pixel uses the old ones. Configuration therefore never changes inside a frame. From the cycle the commit is armed until the frame's first pixel has passed every pipeline stage (at most 24 cycles after the frame start), register writes wait at the head of the queue, and so do the writes behind them. Send register writes for the next frame after that frame has started. A commit that lands within a few cycles of a frame start takes effect either at that frame or at the next one. In both cases each frame uses one set of settings.
 
 Lane registers
 ~~~~~~~~~~~~~~
