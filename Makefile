@@ -12,6 +12,8 @@ all: test
 # Tool layer and physical flow
 -include tools/tools.mk
 -include flow/flow.mk
+-include tools/checks.mk
+-include flow/checks.mk
 
 # Run the model's self-test
 model-test:

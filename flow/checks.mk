@@ -1,0 +1,54 @@
+# Scan flush, reset check and flat timing
+
+CHECKS_DIR := build/checks
+CHECK_CPUS ?= 8-10
+CHECK_THREADS ?= 3
+CHECK_TIMEOUT ?= 900
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog
+
+.PHONY: scan-flush scan-flush-lane scan-flush-top reset-check flat-timing
+
+# Flush every chain of one routed level
+# $(call flush,LEVEL,OPTIONS)
+flush = dir=$(CHECKS_DIR)/scan/$(1); rm -rf $$dir; \
+  $(PYTHON) scripts/scan_flush.py prepare --netlist build/$(1)/final.v --liberty $(CELL_LIBERTY) $(2) --out $$dir || exit 1; \
+  timeout $(CHECK_TIMEOUT) $(call simulate,$$dir/files.f,scan_flush_tb,$(CHECK_CPUS)) 2>&1 | tee $$dir/simulation.log; \
+  $(PYTHON) scripts/scan_flush.py judge --out $$dir --log $$dir/simulation.log --status $${PIPESTATUS[0]}
+
+scan-flush-lane:
+	@$(call flush,lane)
+
+# The top's netlist holds the lanes as blocks, so each lane is modelled by its flushed chain lengths.
+scan-flush-top: scan-flush-lane
+	@$(call flush,top,--block $(CHECKS_DIR)/scan/lane/chains.json)
+
+scan-flush: scan-flush-top
+
+# Hold both resets for their minimum length and look for unknown controls and registers
+reset-check:
+	@dir=$(CHECKS_DIR)/reset; rm -rf $$dir; \
+	$(PYTHON) scripts/reset_check.py prepare --sram-models $(SRAM_MODELS) --out $$dir || exit 1; \
+	timeout $(CHECK_TIMEOUT) $(call simulate,$$dir/files.f,reset_check_tb,$(CHECK_CPUS),$(DUMP_ARRAYS) +vcd=$$dir/reset_check.vcd) 2>&1 \
+	  | tee $$dir/simulation.log; \
+	$(PYTHON) scripts/reset_check.py judge --out $$dir --log $$dir/simulation.log --vcd $$dir/reset_check.vcd \
+	  --status $${PIPESTATUS[0]}
+
+# Time the top with the lanes' routed netlists and parasitics, one corner and mode a session
+# Setup is judged at the slow corner, hold at both.
+FLAT_SESSIONS := slow:func slow:shift fast:func fast:shift
+
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat; status=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  corner=$${session%:*}; mode=$${session#*:}; log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
+	  echo "flat-timing: $$mode mode at the $$corner corner, log in $$log"; \
+	  timeout $(CHECK_TIMEOUT) $(call time_flat,$$corner,$$mode,$(CHECK_CPUS)) > $$log 2>&1; result=$$?; \
+	  grep -E '^flat-timing .*: (setup|hold|lanes|PASS|FAIL)' $$log; \
+	  if [ $$result -ne 0 ] || ! grep -q "^flat-timing $$mode $$corner: PASS" $$log; then \
+	    echo "flat-timing: $$mode $$corner failed (exit $$result)"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; \
+	exit $$status
