@@ -78,6 +78,8 @@
       "+test=classes",
       "+test=cells",
       "+test=curve",
+      "+test=matrix_low",
+      "+test=matrix_high",
       "+test=ring",
       "+test=reset_pix",
       "+test=reset_ring",

@@ -67,6 +67,8 @@
       "+test=classes",
       "+test=cells",
       "+test=curve",
+      "+test=matrix_low",
+      "+test=matrix_high",
       "+test=ring",
       "+test=reset_pix",
       "+test=reset_ring",

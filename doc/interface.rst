@@ -324,7 +324,7 @@ Every setting of the lanes is written over the ring into the top, which passes i
 Configuration bus
 ~~~~~~~~~~~~~~~~~
 
-A write is three consecutive beats with ``cfg_valid`` 1: an address beat marked by ``cfg_start``, then the data bits [31:16], then the data bits [15:0]. The address beat is {3'b000, T, A[11:0]}, where T = 1 addresses table point A = {r, g, b} and T = 0 addresses lane register A. A table write carries {2'b00, R, G, B} as its data. A register write uses data bits [15:0]. If ``cfg_start`` appears before the three beats are complete, the incomplete write is dropped and a new one begins.
+A write is three beats with ``cfg_valid`` 1: an address beat marked by ``cfg_start``, then the data bits [31:16], then the data bits [15:0]. The top sends them in consecutive cycles, and a lane also accepts cycles with ``cfg_valid`` 0 between them. The address beat is {3'b000, T, A[11:0]}, where T = 1 addresses table point A = {r, g, b} and T = 0 addresses lane register A. A table write carries {2'b00, R, G, B} as its data. A register write uses data bits [15:0]. If ``cfg_start`` appears before the three beats are complete, the incomplete write is dropped and a new one begins.
 
 The top starts a new write only when it holds one in the FIFO, has finished the beats of the previous one, and sees ``cfg_busy`` 0 from every lane.
 

@@ -13,7 +13,7 @@ import lut_model as model
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-SEEDS = {"workload": 1101, "classes": 2202, "cells": 3303, "curve": 4404}
+SEEDS = {"workload": 1101, "classes": 2202, "cells": 3303, "curve": 4404, "matrix_low": 5505, "matrix_high": 6606}
 
 CLASS_EXAMPLES = {
     "zero": [0x0000],
@@ -262,18 +262,108 @@ def curve_case(rng):
     return registers, random_table(rng), framed_stream(beats, 64, 5, idle)
 
 
-CASES = {"workload": workload_case, "classes": classes_case, "cells": cells_case, "curve": curve_case}
+# Matrix sweeps, one register set per segment
+
+LOW_EXPONENTS = [1, 2, 4, 8, 3, 5, 9, 16]
+HIGH_EXPONENTS = [30, 29, 27, 23, 15, 16, 31, 28]
+GAIN_EXPONENTS = [1, 2, 4, 8, 16, 30, 29, 27, 23, 15]
+
+# Three curve families: a fine toe for tiny values of both signs, a wide log up to 65504, and a log of
+# every positive value with a toe that resolves small negative values.
+CURVE_FAMILIES = [
+    (0x0400, 0x0900, 0x1800, 0xFFFF, 0x0800),
+    (0x0200, 0x0700, 0x0400, 0x0010, 0x0F00),
+    (0x0100, 0x0400, 0x0000, 0x0400, 0x0C00),
+]
+
+
+def sweep_coefficient(rng, exponents, segment, position):
+    exponent = exponents[(segment + position) % len(exponents)]
+    sign = (segment // len(exponents) + segment + position) % 2
+    mantissa = 0 if exponent == 31 else rng.getrandbits(10)
+    return (sign << 15) | (exponent << 10) | mantissa
+
+
+def sweep_gains(rng, segment):
+    if segment % 2 == 0:
+        return [0x3C00] * 3
+    return [(GAIN_EXPONENTS[(segment // 2 + channel) % len(GAIN_EXPONENTS)] << 10) | rng.getrandbits(10)
+            for channel in range(3)]
+
+
+def sweep_registers(gains, coefficients, segment):
+    values = {"GAIN_" + name: gain for name, gain in zip("RGB", gains)}
+    values.update(zip(model.MATRIX_NAMES, coefficients))
+    registers = named(values)
+    for channel in range(3):
+        registers.update(curve(channel, *CURVE_FAMILIES[(segment + channel) % len(CURVE_FAMILIES)]))
+    return registers
+
+
+def sweep_pixels(rng):
+    """Every channel exponent in every channel alone, equal and nearly equal channels, and mixes."""
+    pixels = []
+    for exponent in range(1, 31):
+        for channel in range(3):
+            channels = [0, 0, 0]
+            channels[channel] = (exponent << 10) | rng.getrandbits(10)
+            pixels.append(rgb(*channels))
+    for exponent in range(1, 31, 2):
+        value = (exponent << 10) | rng.getrandbits(10)
+        pixels.append(rgb(value, value, value))
+        pixels.append(rgb(value, value + 1, value))
+    for _ in range(20):
+        pixels.append(rgb(*[(rng.randint(1, 30) << 10) | rng.getrandbits(10) for _ in range(3)]))
+    return pixels
+
+
+def lane_rotation(pixels):
+    """Beats in which every lane sees every pixel, each lane shifted by a quarter of the list."""
+    shift = len(pixels) // 4
+    return [[pixels[(n + k * shift) % len(pixels)] for k in range(4)] for n in range(len(pixels))]
+
+
+def cancel_coefficients(a, b, c):
+    """Rows that sum to zero when all three channels are equal."""
+    return [a, a ^ 0x8000, c, b, c ^ 0x8000, c, b ^ 0x8000, a, b]
+
+
+def matrix_case(rng, exponents, cancels):
+    segments = []
+    for segment in range(2 * len(exponents)):
+        coefficients = [sweep_coefficient(rng, exponents, segment, position) for position in range(9)]
+        registers = sweep_registers(sweep_gains(rng, segment), coefficients, segment)
+        segments.append((registers, framed_stream(lane_rotation(sweep_pixels(rng)), 50, 1000)))
+    for index, (a, b, c) in enumerate(cancels):
+        registers = sweep_registers([0x3C00] * 3, cancel_coefficients(a, b, c), index)
+        segments.append((registers, framed_stream(lane_rotation(sweep_pixels(rng)), 50, 1000)))
+    return segments, random_table(rng)
+
+
+def matrix_low_case(rng):
+    return matrix_case(rng, LOW_EXPONENTS, [(0x0C55, 0x1111, 0x0A0F), (0x2D03, 0x0511, 0x3E21)])
+
+
+def matrix_high_case(rng):
+    return matrix_case(rng, HIGH_EXPONENTS, [(0x7A10, 0x7BFF, 0x5A5A), (0x7C00, 0x6D03, 0x79AB)])
+
+
+CASES = {"workload": workload_case, "classes": classes_case, "cells": cells_case, "curve": curve_case,
+         "matrix_low": matrix_low_case, "matrix_high": matrix_high_case}
+SEGMENTED = {"matrix_low", "matrix_high"}
 
 
 # Ring words, expected output and files
 
-def ring_words(registers, table):
+def ring_words(registers, table=None):
     values = model.reset_registers()
     values.update(registers)
     words = []
     for address in model.REGISTER_ADDRESSES:
         words += model.register_packet(address, values[address])
     words += model.register_packet(model.COMMIT, 0)
+    if table is None:
+        return words
     for r in range(16):
         for g in range(16):
             for b in range(16):
@@ -290,23 +380,71 @@ def load(top, words):
         top.drain()
 
 
-def simulate(words, cycles):
+def product_exponent(a, b):
+    """Exponent of a product before it is flushed or held, with the carry of the significands."""
+    _, exponent_a, mantissa_a = model.fields(a)
+    _, exponent_b, mantissa_b = model.fields(b)
+    carry = (1024 + mantissa_a) * (1024 + mantissa_b) >= 1 << 21
+    return exponent_a + exponent_b - 15, exponent_a + exponent_b - 15 + carry
+
+
+def note_products(registers, pixel, seen):
+    """Record which product and sum events the white balance and matrix saw."""
+    channels = [(pixel >> (32 - 16 * channel)) & 0xFFFF for channel in range(3)]
+    for channel in range(3):
+        value = model.reduce_input(channels[channel])
+        gain = model.reduce_input(registers[channel])
+        if value and gain:
+            _, exponent = product_exponent(value, gain)
+            seen["gain under" if exponent <= 0 else "gain over" if exponent >= 31 else "gain normal"].add(channel)
+    balanced, _ = model.front_values(registers, pixel)
+    for row in range(3):
+        total = 0
+        terms = 0
+        for column in range(3):
+            position = 3 * row + column
+            raw = registers[0x010 + position]
+            coefficient = model.reduce_coefficient(raw)
+            seen["patterns"].add((position, (raw >> 10) & 31))
+            if not coefficient or not balanced[column]:
+                continue
+            terms += 1
+            total += model.units(model.multiply(coefficient, balanced[column]))
+            exponent_sum, exponent = product_exponent(coefficient, balanced[column])
+            for event, happened in (("under", exponent <= 0), ("one", exponent == 1), ("over", exponent >= 31),
+                                    ("sum 32", exponent_sum >= 32)):
+                if happened:
+                    seen[event].add(position)
+        if terms >= 2 and total == 0:
+            seen["cancel"].add(row)
+        if total and abs(total).bit_length() - 10 >= 31:
+            seen["saturate"].add(row)
+
+
+def simulate(segments):
+    """Run (ring words, cycles) segments, each after the writes before it have drained."""
     top = model.LutTop()
-    load(top, words)
     results = []
     seen = {"codes": [set(), set(), set()], "classes": set(), "parities": set(), "indices": [set(), set(), set()]}
-    for beat in cycles:
-        out = top.cycle(beat)
-        if out is None:
-            continue
-        results.append(out)
-        for k, lane in enumerate(top.lanes):
-            pixel = model.split_beat(beat[0])[k]
-            for channel in range(3):
-                seen["classes"].add(model.fp16_class((pixel >> (32 - 16 * channel)) & 0xFFFF))
-                seen["codes"][channel].add(lane.trace.codes[channel])
-                seen["indices"][channel].add(lane.trace.cells[channel][0])
-            seen["parities"].add(tuple(cell[0] & 1 for cell in lane.trace.cells))
+    for key in ("gain under", "gain normal", "gain over", "patterns", "under", "one", "over", "sum 32", "cancel",
+                "saturate"):
+        seen[key] = set()
+    for words, cycles in segments:
+        load(top, words)
+        for beat in cycles:
+            out = top.cycle(beat)
+            if out is None:
+                continue
+            results.append(out)
+            for k, lane in enumerate(top.lanes):
+                pixel = model.split_beat(beat[0])[k]
+                for channel in range(3):
+                    seen["classes"].add(model.fp16_class((pixel >> (32 - 16 * channel)) & 0xFFFF))
+                    seen["codes"][channel].add(lane.trace.codes[channel])
+                    seen["indices"][channel].add(lane.trace.cells[channel][0])
+                seen["parities"].add(tuple(cell[0] & 1 for cell in lane.trace.cells))
+                if k == 0:
+                    note_products(lane.active, pixel, seen)
     return results, seen
 
 
@@ -316,30 +454,48 @@ def write_hex(path, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
-def write_case(directory, name, words, cycles, results):
+def write_case(directory, name, segments, results):
+    words = []
     inputs = []
-    for beat in cycles:
-        if beat is None:
-            inputs.append(0)
-        else:
-            tdata, tuser, tlast = beat
-            inputs.append((tlast << 194) | (tuser << 193) | (1 << 192) | tdata)
+    ends = []
+    for segment_words, cycles in segments:
+        words += segment_words
+        for beat in cycles:
+            if beat is None:
+                inputs.append(0)
+            else:
+                tdata, tuser, tlast = beat
+                inputs.append((tlast << 194) | (tuser << 193) | (1 << 192) | tdata)
+        ends += [len(words), len(inputs)]
     outputs = [(tlast << 121) | (tuser << 120) | tdata for tdata, tuser, tlast in results]
+    lengths = [len(words), len(inputs), len(outputs)]
+    if len(segments) > 1:
+        lengths += [len(segments)] + ends
     write_hex(os.path.join(directory, name + ".ring.hex"), words, 8)
     write_hex(os.path.join(directory, name + ".in.hex"), inputs, 52)
     write_hex(os.path.join(directory, name + ".out.hex"), outputs, 32)
-    write_hex(os.path.join(directory, name + ".len.hex"), [len(words), len(inputs), len(outputs)], 8)
+    write_hex(os.path.join(directory, name + ".len.hex"), lengths, 8)
 
 
-def summary(name, cycles, results, seen):
+def summary(name, segments, results, seen):
+    cycles = [beat for _, segment_cycles in segments for beat in segment_cycles]
     valid = sum(beat is not None for beat in cycles)
     special = (0, 1, 272, 273, 4094, 4095)
     codes = " ".join("%s:%d,%s" % (axis, len(found), "".join("x" if code in found else "-" for code in special))
                      for axis, found in zip("RGB", seen["codes"]))
     edges = "".join("x" if index in found else "-" for found in seen["indices"] for index in (0, 14))
-    return "%s: %d cycles, %d beats, %d output beats, codes %s, index 0/14 %s, %d cell parities, classes %s" % (
+    text = "%s: %d cycles, %d beats, %d output beats, codes %s, index 0/14 %s, %d cell parities, classes %s" % (
         name, len(cycles), valid, len(results), codes, edges, len(seen["parities"]),
         ",".join(sorted(seen["classes"])))
+    if len(segments) > 1:
+        patterns = " ".join("%d:%d" % (exponent, sum((position, exponent) in seen["patterns"] for position in range(9)))
+                            for exponent in (1, 2, 4, 8, 16, 30))
+        events = " ".join("%s %d" % (event, len(seen[event])) for event in ("under", "one", "over", "sum 32"))
+        text += "\n  %d segments; products in 9 terms: %s; rows: cancel %d, saturate %d; " \
+                "gains in 3 channels: under %d, over %d; exponents in 9 terms %s" % (
+                    len(segments), events, len(seen["cancel"]), len(seen["saturate"]), len(seen["gain under"]),
+                    len(seen["gain over"]), patterns)
+    return text
 
 
 def main():
@@ -351,13 +507,21 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     for name in arguments.names:
         print("generating %s" % name, flush=True)
-        registers, table, cycles = CASES[name](random.Random(SEEDS[name]))
-        words = ring_words(registers, table)
-        results, seen = simulate(words, cycles)
-        if len(results) != sum(beat is not None for beat in cycles):
+        made = CASES[name](random.Random(SEEDS[name]))
+        if name in SEGMENTED:
+            register_sets, table = made
+        else:
+            registers, table, cycles = made
+            register_sets = [(registers, cycles)]
+
+        # The table goes with the first segment only
+        segments = [(ring_words(registers, table if index == 0 else None), cycles)
+                    for index, (registers, cycles) in enumerate(register_sets)]
+        results, seen = simulate(segments)
+        if len(results) != sum(beat is not None for _, cycles in segments for beat in cycles):
             raise RuntimeError("%s: output beats do not match input beats" % name)
-        write_case(arguments.out, name, words, cycles, results)
-        print(summary(name, cycles, results, seen), flush=True)
+        write_case(arguments.out, name, segments, results)
+        print(summary(name, segments, results, seen), flush=True)
     return 0
 
 

@@ -290,7 +290,8 @@ module lut_tb;
   longint frame_count = 0;
 
   // case files
-  logic [31:0] case_lengths [3];
+  localparam int MAX_SEGMENTS = 32;
+  logic [31:0] case_lengths [4 + 2 * MAX_SEGMENTS];
   logic [31:0] case_ring [MAX_RING_WORDS];
   logic [207:0] case_in [MAX_BEATS];
   logic [127:0] case_out [MAX_BEATS];
@@ -824,6 +825,13 @@ module lut_tb;
     end
   endfunction
 
+  // Probe pixels that read only points with blue 0 to 9.
+  function automatic logic [191:0] low_probe_data();
+    int points [4];
+    for (int lane = loop_base; lane < 4; lane++) points[lane] = point_index($urandom_range(15), $urandom_range(15), $urandom_range(9));
+    return probe_data(points[0], points[1], points[2], points[3]);
+  endfunction
+
   function automatic logic [29:0] random_point_value();
     return 30'($urandom);
   endfunction
@@ -919,6 +927,9 @@ module lut_tb;
     logic [31:0] values [$];
     int done;
     real mpixels;
+    int segments;
+    int ring_start;
+    int in_start;
 
     base = {"tests/cases/", name};
     foreach (case_lengths[i]) case_lengths[i] = '0;
@@ -932,42 +943,65 @@ module lut_tb;
     ring_words = int'(case_lengths[0]);
     in_lines = int'(case_lengths[1]);
     out_lines = int'(case_lengths[2]);
+    segments = case_lengths[3] == 0 ? 1 : int'(case_lengths[3]);
     if (ring_words > MAX_RING_WORDS || in_lines > MAX_BEATS || out_lines > MAX_BEATS || ring_words % 2 != 0
-        || in_lines == 0) begin
-      fail($sformatf("case %s: lengths %0d %0d %0d out of range", name, ring_words, in_lines, out_lines));
+        || in_lines == 0 || segments > MAX_SEGMENTS) begin
+      fail($sformatf("case %s: lengths %0d %0d %0d %0d out of range", name, ring_words, in_lines, out_lines,
+                     segments));
       finish_run();
     end
     if (ring_words > 0) $readmemh({base, ".ring.hex"}, case_ring, 0, ring_words - 1);
     $readmemh({base, ".in.hex"}, case_in, 0, in_lines - 1);
     if (out_lines > 0) $readmemh({base, ".out.hex"}, case_out, 0, out_lines - 1);
-    $display("%t case %s: %0d ring words, %0d cycles, %0d output beats", $realtime, name, ring_words,
-             in_lines, out_lines);
+    $display("%t case %s: %0d ring words, %0d cycles, %0d output beats, %0d segments", $realtime, name, ring_words,
+             in_lines, out_lines, segments);
 
-    // program the lanes
-    for (int i = loop_base; i < ring_words; i += 2) begin
-      addresses.push_back(case_ring[i][15:0]);
-      values.push_back(case_ring[i + 1]);
-      if (case_ring[i][31:16] != {NODE, OP_WRITE, ST_REQUEST, 2'b00})
-        fail($sformatf("case ring word %0d is not a write header: %h", i, case_ring[i]));
-    end
-    ring_write_burst(addresses, values, done);
-    check(done == ring_words / 2, "not every case write was done");
-    drain_writes();
-    $display("%t %0d ring writes done, FIFO empty", $realtime, done);
-
-    // stream
-    use_case_output = 1;
+    // Each segment programs the lanes, then streams its cycles once the writes have drained.
     case_output_index = 0;
-    for (int i = loop_base; i < in_lines; i++) begin
-      push_beat(case_in[i][192], case_in[i][193], case_in[i][194], case_in[i][191:0]);
-      if (case_in[i][207:195] != 0) fail($sformatf("case input line %0d has bits set above 194", i));
+    ring_start = 0;
+    in_start = 0;
+    for (int segment = loop_base; segment < segments; segment++) begin
+      int ring_end;
+      int in_end;
+      ring_end = segments == 1 ? ring_words : int'(case_lengths[4 + 2 * segment]);
+      in_end = segments == 1 ? in_lines : int'(case_lengths[5 + 2 * segment]);
+      if (ring_end < ring_start || ring_end > ring_words || in_end < in_start || in_end > in_lines
+          || (ring_end - ring_start) % 2 != 0) begin
+        fail($sformatf("case %s: segment %0d ends at %0d and %0d", name, segment, ring_end, in_end));
+        finish_run();
+      end
+
+      // program the lanes
+      addresses.delete();
+      values.delete();
+      for (int i = ring_start; i < ring_end; i += 2) begin
+        addresses.push_back(case_ring[i][15:0]);
+        values.push_back(case_ring[i + 1]);
+        if (case_ring[i][31:16] != {NODE, OP_WRITE, ST_REQUEST, 2'b00})
+          fail($sformatf("case ring word %0d is not a write header: %h", i, case_ring[i]));
+      end
+      ring_write_burst(addresses, values, done);
+      check(done == (ring_end - ring_start) / 2, "not every case write was done");
+      drain_writes();
+      if (segment == 0 || segment % 8 == 7)
+        $display("%t segment %0d: %0d ring writes done, FIFO empty", $realtime, segment, done);
+
+      // stream
+      use_case_output = 1;
+      for (int i = in_start; i < in_end; i++) begin
+        push_beat(case_in[i][192], case_in[i][193], case_in[i][194], case_in[i][191:0]);
+        if (case_in[i][207:195] != 0) fail($sformatf("case input line %0d has bits set above 194", i));
+      end
+      wait_outputs();
+      ring_start = ring_end;
+      in_start = in_end;
     end
-    wait_outputs();
     check(case_output_index == out_lines,
           $sformatf("%0d valid input beats, %0d expected output lines", case_output_index, out_lines));
     check(beats_out == out_lines, $sformatf("%0d output beats, %0d expected", beats_out, out_lines));
     if (cross_check) $display("cross-check: %0d beats differ from the reference", cross_check_mismatches);
-    if (beats_out > 1 && last_out_time > first_out_time) begin
+    // Segments leave gaps for their writes, so only a single stream gives the throughput.
+    if (segments == 1 && beats_out > 1 && last_out_time > first_out_time) begin
       mpixels = 4.0 * real'(beats_out) / (last_out_time - first_out_time) * 1000.0;
       $display("FIGURE mpixels_per_s %0.1f", mpixels);
     end
@@ -1548,6 +1582,19 @@ module lut_tb;
       wait_outputs();
       check(!commit_uncertain, "no frame start after the commit");
     end
+
+    // register writes without a commit while pixels flow, in effect only from the frame after a commit
+    $display("%t table_load: register writes without a commit during video", $realtime);
+    push_frame(3, 300, 4);
+    push_frame(3, 300, 4);
+    push_frame(2, 300, 4);
+    repeat (150 + loop_base) @(posedge clk_pix);
+    write_random_registers(0);
+    check(pixel_queue.size() > 5 * 304, "frame ended before the register writes were done");
+    while (pixel_queue.size() > 2 * 304 + 450) @(posedge clk_pix);
+    ring_write(ADDR_LANE + 16'(REG_COMMIT), 32'd0);
+    check(pixel_queue.size() > 2 * 304 + READY_MARGIN + 50, "commit done too close to the frame start");
+    wait_outputs();
   endtask
 
   // run: writes queued behind held table writes
@@ -1557,6 +1604,9 @@ module lut_tb;
     logic [1:0] status;
     logic [31:0] request;
     int points [8];
+    int pair_points [10];
+    int identity_registers [$];
+    logic [15:0] identity_values [$];
 
     load_table(1);
     write_random_registers(1);
@@ -1601,6 +1651,38 @@ module lut_tb;
     for (int i = loop_base; i < 16; i++) push_beat(1, 0, 0, probe_data(points[i % 8], points[(i + 1) % 8], points[(i + 2) % 8], points[(i + 3) % 8]));
     push_idle(1);
     wait_outputs();
+
+    // pair writes released by idle runs of three and of one cycle
+    // The pixels here read blue 0 to 9 and the writes go to blue 10 to 14, so the exact slot of each
+    // write does not matter until the probes after blanking.
+    for (int a = loop_base; a < 'h19; a++)
+      if (lane_register_defined(a)) begin
+        identity_registers.push_back(a);
+        identity_values.push_back(register_reset(a));
+      end
+    identity_registers.push_back(REG_DITHER);
+    identity_values.push_back(16'h0000);
+    write_registers(identity_registers, identity_values, 0);
+    write_probe_curve(1);
+    drain_writes();
+    for (int i = loop_base; i < 10; i++) pair_points[i] = point_index(2 * (i % 8) + 1, 2 * (i * 3 % 8) + 1, 10 + i % 5);
+    for (int i = loop_base; i < 1500; i++) push_beat(1, i == 0, 0, low_probe_data());
+    repeat (60 + loop_base) @(posedge clk_pix);
+    for (int i = loop_base; i < 10; i++) ring_write(ADDR_TABLE + 16'(pair_points[i]), {2'b00, random_point_value()});
+    check(pixel_queue.size() > 200, "video ended before the pair writes were done");
+    for (int run = loop_base; run < 40; run++) begin
+      push_idle(run % 2 == 0 ? 3 : 1);
+      for (int i = loop_base; i < 8; i++) push_beat(1, 0, 0, low_probe_data());
+    end
+    wait_outputs();
+    drain_writes();
+    for (int i = loop_base; i < 10; i++) begin
+      push_beat(1, 0, 0, probe_data(pair_points[i], pair_points[i], pair_points[i], pair_points[i]));
+      push_beat(1, 0, 0, {4{probe_value(pair_points[i] >> 8), probe_value((pair_points[i] >> 4) & 15),
+                            16'(probe_value(pair_points[i] & 15) - 1)}});
+    end
+    push_idle(1);
+    wait_outputs();
   endtask
 
   // runs, each in a process of its own
@@ -1611,7 +1693,8 @@ module lut_tb;
 
   initial begin : process_case
     wait (run_ready);
-    if (test_name == "workload" || test_name == "classes" || test_name == "cells" || test_name == "curve") begin
+    if (test_name == "workload" || test_name == "classes" || test_name == "cells" || test_name == "curve"
+        || test_name == "matrix_low" || test_name == "matrix_high") begin
       run_case(test_name);
       run_done = 1;
     end
@@ -1667,7 +1750,10 @@ module lut_tb;
 
   initial begin : process_unknown
     wait (run_ready);
-    if (!((test_name == "workload" || test_name == "classes" || test_name == "cells" || test_name == "curve") || (test_name == "ring") || (test_name == "reset_pix") || (test_name == "reset_ring") || (test_name == "reset_sweep") || (test_name == "table_load") || (test_name == "queue"))) begin
+    if (!(test_name == "workload" || test_name == "classes" || test_name == "cells" || test_name == "curve"
+          || test_name == "matrix_low" || test_name == "matrix_high" || test_name == "ring" || test_name == "reset_pix"
+          || test_name == "reset_ring" || test_name == "reset_sweep" || test_name == "table_load"
+          || test_name == "queue")) begin
       fail({"unknown test ", test_name});
       run_done = 1;
     end
