@@ -37,7 +37,7 @@
   "reset": {
     "port": "rst_pix_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "lut_tb",

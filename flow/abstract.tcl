@@ -19,6 +19,7 @@ load_timing 1
 # Extract
 set_extraction_rules_file $platform/IHP_rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+read_constraints 1
 
 # Timing view of this session's corner
 # Each corner is written in a session of its own, since a session with several corners gives every

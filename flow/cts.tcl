@@ -24,8 +24,8 @@ puts "cts: building the trees of [lmap clock [all_clocks] { get_name $clock }]"
 build_clock_tree $clock_buffers $clock_skew_limit
 
 # Time the ports against the built tree
-load_timing 1
 estimate_parasitics -placement
+read_constraints 1
 report_early_pins macros $macro_pins
 report_early_pins inputs $input_pins
 report_early_pins outputs $output_pins

@@ -8,13 +8,14 @@ load_timing 1
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage final
 write_verilog $build/final.v
-write_sdc $build/final.sdc
 
 # Extract and time every corner of the session
 puts "final: extracting parasitics"
 set_extraction_rules_file $platform/IHP_rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/final.spef
+read_constraints 1
+write_sdc $build/final.sdc
 
 # Reports
 source flow/report_cells.tcl

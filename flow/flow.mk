@@ -34,7 +34,7 @@ stage = flow/run_stage.sh $(1)/$(2).stamp $(1)/$(2).log
 
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-route lane-final lane-views
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-final top-views
-.PHONY: lane-abstract views flow-check flow-own-checks flow-early flow-slack flow-ci flow-clean
+.PHONY: lane-abstract views flow-check flow-own-checks own-checks own-checks-faults pictures flow-early flow-slack flow-ci flow-clean
 
 # Lane
 lane-synth:
@@ -144,14 +144,51 @@ flow-check: lane-place top-place
 	$(call layout,top,$(TOP_DIR),$(TOP_CPUS),scripts/check_floorplan.tcl) || status=1; \
 	exit $$status
 
-# Own checks of both routed levels: cells, utilization, scan enable, clock trees
+# Own checks of both routed levels: cells, utilization, scan enable, clock trees, TopMetal2
 flow-own-checks: lane-final top-final
 	@status=0; \
 	for level in lane top; do \
 	  $(call layout,$$level,build/$$level,$(LANE_CPUS),scripts/check_cells.tcl) || status=1; \
 	  $(call layout,$$level,build/$$level,$(LANE_CPUS),scripts/check_clock.tcl) || status=1; \
+	  for mode in func shift; do \
+	    $(call layout,$$level,build/$$level,$(LANE_CPUS),scripts/check_clock_slew.tcl,CHECK_MODE=$$mode STAGE_CORNERS="$(CORNERS)") || status=1; \
+	  done; \
 	done; \
+	$(PYTHON) scripts/check_topmetal2.py lane $(LANE_DIR)/final.gds top $(TOP_DIR)/final.gds || status=1; \
 	exit $$status
+
+# Every own check, with supply electromigration from the currents of each level's whole sign-off
+own-checks: flow-own-checks
+	$(PYTHON) scripts/check_em.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  lane $(LANE_DIR)/final.def build/signoff/lane.full top $(TOP_DIR)/final.def build/signoff/top.full
+
+# Plant a fault for each new own check and see the check fail on it
+FAULTS_DIR := build/faults
+
+own-checks-faults: lane-final
+	$(PYTHON) scripts/plant_faults.py $(FAULTS_DIR) constraints/lane_func.sdc build/signoff/lane.full
+	@status=0; \
+	if $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),scripts/check_clock_slew.tcl,CHECK_SDC=$(FAULTS_DIR)/tight_slew.sdc STAGE_CORNERS="$(CORNERS)"); then \
+	  echo "faults: the clock slew check passed a planted fault" >&2; status=1; \
+	fi; \
+	if $(PYTHON) scripts/check_topmetal2.py fault $(FAULTS_DIR)/topmetal2.gds; then \
+	  echo "faults: the TopMetal2 check passed a planted fault" >&2; status=1; \
+	fi; \
+	if $(PYTHON) scripts/check_em.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef lane $(LANE_DIR)/final.def $(FAULTS_DIR)/em; then \
+	  echo "faults: the electromigration check passed a planted fault" >&2; status=1; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "faults: every check failed on its planted fault"; fi; \
+	exit $$status
+
+# Pictures of both routed levels
+PICTURES_DIR := build/pictures
+PICTURE_WIDTH := 800
+
+pictures: lane-final top-final
+	@for level in lane top; do \
+	  env LEVEL=$$level LEVEL_DIR=build/$$level PICTURE=$(PICTURES_DIR)/$${level}_layout.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    QT_QPA_PLATFORM=offscreen taskset -c $(LANE_CPUS) openroad -no_init -exit scripts/picture.tcl || exit 1; \
+	done
 
 # Constraints of both placed levels against their limits
 flow-early: lane-place top-place

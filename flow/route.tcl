@@ -14,6 +14,7 @@ foreach {layers adjustment} $layer_adjustments {
 puts "route: global route"
 global_route -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
+read_constraints 1
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -27,6 +28,7 @@ join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repaired.rpt
 estimate_parasitics -global_routing
+read_constraints 1
 
 # Antennas on global routes
 repair_antennas $antenna_cell -ratio_margin 10
@@ -39,6 +41,9 @@ detailed_route -output_drc $build/route_drc.rpt -verbose 1
 # Repair on extracted wires
 # A last detailed route cleans what the repair's own rerouting left, antennas included.
 puts "route: repairing timing on extracted wires"
+set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+read_constraints 1
 repair_after_route $setup_margin $hold_margin $platform/IHP_rcx_patterns.rules
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 check_antennas -report_file $build/antenna.rpt

@@ -81,16 +81,24 @@ proc load_stage {name} {
 }
 
 # Read constraints and wire values
-# Behind the clock tree the port budgets count from the registers' mean clock arrival, which the SDC
-# finds only once clock_tree_built is set.
 proc load_timing {{tree 0}} {
-  global sdc platform
+  global platform
+  read_constraints $tree
+  source $platform/setRC.tcl
+}
+
+# Read the SDC
+# Behind the clock tree the port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks while it is read. A pick made before the wires are estimated can land on a
+# register at the end of a long branch, which then runs late by up to 0.4 ns on global routes, so
+# every stage reads the SDC again after each new estimate or extraction, as sign-off reads it.
+proc read_constraints {tree} {
+  global sdc
   set ::clock_tree_built $tree
   read_sdc $sdc
   if {$tree} {
     set_propagated_clock [all_clocks]
   }
-  source $platform/setRC.tcl
 }
 
 # Cells that no step may add
@@ -185,4 +193,19 @@ proc join_fences {{reach 20.0}} {
 # Snap a length to a pitch, rounding up
 proc snap_up {value pitch} {
   expr {ceil($value / $pitch - 1e-9) * $pitch}
+}
+
+# Reason that signoff/pending gives for an own check's key, or an empty string
+# A miss listed there stays open without failing the check, as sign-off treats its own rows.
+proc pending_reason {key} {
+  if {![file exists signoff/pending]} { return "" }
+  set file [open signoff/pending]
+  set text [read $file]
+  close $file
+  foreach line [split $text "\n"] {
+    if {[lindex [split [string trim $line]] 0] eq $key} {
+      return [string trim [string range [string trim $line] [string length $key] end]]
+    }
+  }
+  return ""
 }

@@ -66,5 +66,25 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - 0
      - 180,800
      - `First route <first_route.rst>`_
+   * - 4
+     - lane
+     - routed, GDS
+     - +1.173
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 596,508
+     - `Top hold and whole sign-off <top_hold.rst>`_
+   * - 4
+     - top
+     - routed, GDS
+     - +2.519
+     - 0
+     - -0.017 (5 ends)
+     - 0
+     - 0
+     - 168,812
+     - `Top hold and whole sign-off <top_hold.rst>`_
 
-Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit, which the next run addresses.
+Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit. In run 4 the flow reads the SDC again after each wire estimate, and the top ends with 166 hold cells (0.92%).

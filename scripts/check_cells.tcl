@@ -99,8 +99,13 @@ if {$level eq "top"} {
   set free_area $placeable
 }
 set utilization [expr {$cell_area / $free_area}]
-verdict [expr {$utilization <= $utilization_limit}] [format "utilization %.1f%% of %.0f um2 (limit %.0f%%)" \
-  [expr {100 * $utilization}] $free_area [expr {100 * $utilization_limit}]]
+set text [format "utilization %.1f%% of %.0f um2 (limit %.0f%%)" [expr {100 * $utilization}] $free_area \
+  [expr {100 * $utilization_limit}]]
+if {$utilization > $utilization_limit && [pending_reason $utilization_key] ne ""} {
+  puts "cells: open $text, listed in signoff/pending as $utilization_key"
+} else {
+  verdict [expr {$utilization <= $utilization_limit}] $text
+}
 puts [format "cells: density %.1f%% of %.0f um2 of placeable rows, blocked or without rows %.0f um2" \
   [expr {100 * $cell_area / $placeable}] $placeable [expr {$core_area - $macro_area - $placeable}]]
 

@@ -62,7 +62,13 @@ if {$row_area <= 0} {
 } else {
   set utilization [expr {$cell_area / $row_area}]
   set text [format "utilization %.1f%% of %.0f um2 placeable (limit %.0f%%)" [expr {100 * $utilization}] $row_area [expr {100 * $utilization_limit}]]
-  if {$utilization > $utilization_limit} { fail $text } else { pass $text }
+  if {$utilization <= $utilization_limit} {
+    pass $text
+  } elseif {[pending_reason $utilization_key] ne ""} {
+    puts "check: open $text, listed in signoff/pending as $utilization_key"
+  } else {
+    fail $text
+  }
 }
 set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
 puts [format "check: die %.2f x %.2f um, macros and blocks %.0f um2, blocked and unused %.0f um2" \

@@ -1,16 +1,28 @@
+# Lane partition
 include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
 [files]
-synth = "build/lane/synth/lut_lane.v"
-def = "build/lane/final/lut_lane.def"
-gds = "build/lane/final/lut_lane.gds"
+synth = "build/lane/synth.v"
+def = "build/lane/final.def"
+gds = "build/lane/final.gds"
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+# Port budgets toward the top
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[mode]]
 name = "func"
@@ -20,8 +32,25 @@ sdc = ["constraints/lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/lane_shift.sdc"]
 
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# Port registers clocked apart by the tree
+[[timing.offset]]
+name = ["pixel_data*", "pixel_valid*", "config_data*", "config_valid*", "px_out_*", "u_config.u_queue.busy*"]
+reason = "the tree clocks the input registers 0.3 ns ahead of the other registers and the output registers 0.2 ns behind them, so that ports with a minimum delay of 0 meet hold without delay cells; on the routed lane they lead the mean clock arrival by 0.24 to 0.26 ns and lag it by up to 0.18 ns at the slow corner"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Lane-level bench for what only the lane's own ports can carry
+[[extra_bench]]
+top = "lut_lane_tb"
+files = ["tb/lut_tb_pkg.sv", "tb/lut_lane_tb.sv"]
+plusargs = ["+test=queue +seed=3", "+test=bus +seed=4", "+test=matrix +seed=5"]

@@ -72,7 +72,8 @@ set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Floorplan check
-# The specification's 64% does not fit the die limit, so the check holds the lane to the density
-# that routed clean (83.5% of the rows with the clock tree and hold cells).
-set utilization_limit 0.85
+# The check holds the lane to the specification's 64%. The lane misses it, and the miss stands
+# in signoff/pending under lane_utilization until it is met.
+set utilization_limit 0.64
+set utilization_key lane_utilization
 set top_routing_layer Metal5

@@ -94,6 +94,7 @@ set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Floorplan check
-set utilization_limit 0.80
+set utilization_limit 0.64
+set utilization_key top_utilization
 set top_routing_layer TopMetal1
 set channel_limit 40.0
