@@ -17,9 +17,7 @@ set sdc $view_sdc
 load_timing 1
 
 # Extract
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-read_constraints 1
+extract_wires $build/views_$corner.spef
 
 # Timing view of this session's corner
 # Each corner is written in a session of its own, since a session with several corners gives every

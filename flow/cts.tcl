@@ -33,7 +33,7 @@ report_early_pins outputs $output_pins
 # Repair setup, then hold
 puts "cts: repairing timing"
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 join_fences
 detailed_placement
 check_placement -verbose

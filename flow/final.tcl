@@ -11,10 +11,7 @@ write_verilog $build/final.v
 
 # Extract and time every corner of the session
 puts "final: extracting parasitics"
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/final.spef
-read_constraints 1
+extract_wires $build/final.spef
 write_sdc $build/final.sdc
 
 # Reports

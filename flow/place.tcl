@@ -19,6 +19,33 @@ stitch_scan_chains $scan_chain_ports $scan_chain_limit $first_stage_pattern
 # Buffer every port, so that no port meets logic directly
 buffer_ports
 
+# Put a diode beside every data input pin of a partition
+# The level above sees a partition through an abstract without antenna areas, so its router cannot
+# count the gates behind an input and may leave a long wire on it. The clock inputs are left bare.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set power_net [$block findNet VDD]
+set ground_net [$block findNet VSS]
+set diodes 0
+foreach bterm [expr {$port_diodes ? [$block getBTerms] : {}}] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  if {[$bterm getName] in $clock_ports} continue
+  set name port_diode_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set diode [odb::dbInst_create $block $diode_master $name]
+  [$diode findITerm A] connect [$bterm getNet]
+  [$diode findITerm VDD] connect $power_net
+  [$diode findITerm VSS] connect $ground_net
+  set box [$bterm getBBox]
+  $diode setLocation [$box xMin] [$box yMin]
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+puts "place: $diodes port diodes"
+
 # Repair slew, capacitance and fanout, scan enable included
 estimate_parasitics -placement
 repair_design

@@ -23,7 +23,7 @@ puts "route: repairing timing on global routes"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repaired.rpt

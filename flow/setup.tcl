@@ -13,6 +13,11 @@ set_thread_count $::env(THREADS)
 proc build_clock_tree {buffers skew_limit} {
   clock_tree_synthesis -sink_clustering_size 8 -max_skew $skew_limit -buf_list $buffers
 }
+# Repair hold
+# The tool layer may replace this with a repair that pads only the ends that miss the margin.
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
 # Repair timing on extracted wires
 # The tool layer may replace this with a repair that routes its changes again.
 proc repair_after_route {setup_margin hold_margin rules} {
@@ -99,6 +104,17 @@ proc read_constraints {tree} {
   if {$tree} {
     set_propagated_clock [all_clocks]
   }
+}
+
+# Extract the routed wires and time with them
+# The timer is handed the extraction through a SPEF file, which every router reads the same way.
+proc extract_wires {spef} {
+  global platform
+  set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  read_constraints 1
 }
 
 # Cells that no step may add

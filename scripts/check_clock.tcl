@@ -25,8 +25,7 @@ proc verdict {ok text} {
 
 # Parasitics of the routed wires, else estimates
 if {$stage in {route final}} {
-  set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+  extract_wires $build/check_clock.spef
 } else {
   estimate_parasitics -placement
 }

@@ -31,9 +31,7 @@ proc verdict {ok text} {
 }
 
 # Extract the routed wires
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
-read_constraints 1
+extract_wires $build/check_clock_slew_$mode.spef
 
 # Slew limits on clock paths that the SDC sets
 # Only set_max_transition -clock_path counts. A limit without a clock list holds for every clock.

@@ -28,6 +28,7 @@ set scan_chain_limit 1000
 
 # Placement
 set place_density 0.70
+set port_diodes 1
 
 # Power grid
 # The strap pitch divides the lane pitch of the top (lane width plus channel), so that the top's

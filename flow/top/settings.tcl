@@ -57,6 +57,7 @@ set first_stage_pattern {*.capture*}
 
 # Placement
 set place_density 0.70
+set port_diodes 0
 
 # Clock tree
 # The top's input registers lead by 0.6 ns, which covers hold against the inputs' minimum delay of
@@ -75,20 +76,22 @@ set input_clock_advance 0.6
 # Only registers that an input loads directly are clocked early. With those behind one gate too
 # (the stream's sideband flops), the mean arrival moved with them and hold buffers rose to 1,688.
 set input_logic_depth 0
-set output_clock_delay 0
+set output_clock_delay 0.25
 set quiet_outputs {scan_out*}
 set quiet_inputs {clk_pix clk_ring rst_pix_n rst_ring_n scan_en test_mode}
 
 # Repair
-# Hold repair pads ends that meet hold narrowly unless the margin is just under 0, and that padding
-# alone took 500 buffers, 3% of the top's cell area, against the 2% that the specification allows
-# for hold cells.
+# Sign-off's fast corner reads hold up to 0.02 ns worse than the router's extraction, so the margin
+# covers that.
 set setup_margin 0.05
-set hold_margin -0.001
+set hold_margin 0.03
 
 # Routing
 set signal_layers Metal2-TopMetal1
-set clock_layers Metal2-Metal5
+# The clocks may climb to TopMetal1, since the lanes block Metal2 to Metal5 and a tree held below
+# them detours through the channels: the mean clock arrival then grew by 0.4 ns from placement to
+# global route, and the port budgets and hold repair followed it.
+set clock_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4-TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
