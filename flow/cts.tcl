@@ -23,6 +23,11 @@ set_clock_offset $output_pins $output_clock_delay
 puts "cts: building the trees of [lmap clock [all_clocks] { get_name $clock }]"
 build_clock_tree $clock_buffers $clock_skew_limit
 
+# Buffer the long wires from the clock ports to the trees
+if {$clock_wire_repair} {
+  repair_clock_nets
+}
+
 # Time the ports against the built tree
 estimate_parasitics -placement
 read_constraints 1

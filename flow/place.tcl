@@ -19,6 +19,22 @@ stitch_scan_chains $scan_chain_ports $scan_chain_limit $first_stage_pattern
 # Buffer every port, so that no port meets logic directly
 buffer_ports
 
+# Keep the port buffers through every later repair
+# Setup repair behind the clock tree once removed the buffers of two stream inputs, and a port
+# without one fails sign-off's electrical check.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept"
+
 # Put a diode beside every data input pin of a partition
 # The level above sees a partition through an abstract without antenna areas, so its router cannot
 # count the gates behind an input and may leave a long wire on it. The clock inputs are left bare.
@@ -26,7 +42,6 @@ set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
-set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set power_net [$block findNet VDD]
 set ground_net [$block findNet VSS]
@@ -48,7 +63,7 @@ puts "place: $diodes port diodes"
 
 # Repair slew, capacitance and fanout, scan enable included
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 
 # Legalize
 join_fences

@@ -21,7 +21,7 @@ report_worst_slack -min -digits 3
 # Repair on global routes
 puts "route: repairing timing on global routes"
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 join_fences
@@ -44,7 +44,7 @@ puts "route: repairing timing on extracted wires"
 set_extraction_rules_file $platform/IHP_rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 read_constraints 1
-repair_after_route $setup_margin $hold_margin $platform/IHP_rcx_patterns.rules
+repair_after_route $setup_margin $hold_margin $design_margin $platform/IHP_rcx_patterns.rules
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 check_antennas -report_file $build/antenna.rpt
 

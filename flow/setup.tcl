@@ -20,7 +20,7 @@ proc repair_hold {margin} {
 }
 # Repair timing on extracted wires
 # The tool layer may replace this with a repair that routes its changes again.
-proc repair_after_route {setup_margin hold_margin rules} {
+proc repair_after_route {setup_margin hold_margin design_margin rules} {
   puts "route: no repair on extracted wires"
 }
 

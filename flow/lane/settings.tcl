@@ -45,23 +45,30 @@ set first_stage_pattern ""
 # The memories lead the registers by 1.0 ns, so that the 1024x64 read (7.7 ns with derates) meets
 # setup into its data registers and the memories' data inputs meet hold on extracted wires. At
 # 0.75 ns the write data missed hold by up to 0.19 ns once extracted.
-# The input registers lead by 0.3 ns and the output registers lag by 0.2 ns, which covers hold
-# against the ports' minimum delay of 0 on extracted wires. A lag of 0.4 ns cost 250 hold buffers
-# on the output registers' own inputs.
+# The input registers lead by 0.3 ns, which covers hold against the inputs' minimum delay of 0.
+# The output registers lag by 0.4 ns. At the top the merge registers that capture the lanes'
+# outputs must lag the mean too, for hold at the block's outputs, and with a lane lag of 0.2 ns the
+# top needed 390 hold buffers on the lanes' outputs (3.2% of its area). The larger lag costs the
+# lane about 200 hold buffers on its output registers' own inputs instead (0.3% of its area).
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_skew_limit 0.15
 set clock_spread_limit 0.3
+# The lane's clock port sits beside its tree, whose edges stay under 0.2 ns at the slow corner.
+set clock_wire_repair 0
 set macro_clock clk_pix
 set macro_clock_masters $macro_masters
 set macro_clock_pin A_CLK
 set macro_clock_advance 1.0
 set input_clock_advance 0.3
 set input_logic_depth 0
-set output_clock_delay 0.2
+set output_clock_delay 0.4
 set quiet_outputs {scan_out*}
 set quiet_inputs {clk_pix rst_pix_n scan_en}
 
 # Repair
+# Slew and capacitance keep 15% in hand, since sign-off's slow corner takes the extracted
+# capacitance 1.12 times over, which put one net 4% over its limit.
+set design_margin 15
 set setup_margin 0.05
 set hold_margin 0.03
 

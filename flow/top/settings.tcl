@@ -68,6 +68,9 @@ set port_diodes 0
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_skew_limit 0.15
 set clock_spread_limit 0.3
+# The top's clock ports lie far from the lane columns and the ring logic, and the wires from them
+# carried edges of 0.44 ns (clk_pix) and 0.89 ns (clk_ring) at the slow corner unbuffered.
+set clock_wire_repair 1
 set macro_clock clk_pix
 set macro_clock_masters {lut_lane}
 set macro_clock_pin clk_pix
@@ -76,11 +79,14 @@ set input_clock_advance 0.6
 # Only registers that an input loads directly are clocked early. With those behind one gate too
 # (the stream's sideband flops), the mean arrival moved with them and hold buffers rose to 1,688.
 set input_logic_depth 0
-set output_clock_delay 0.25
+set output_clock_delay 0.15
 set quiet_outputs {scan_out*}
 set quiet_inputs {clk_pix clk_ring rst_pix_n rst_ring_n scan_en test_mode}
 
 # Repair
+# Slew and capacitance keep 15% in hand, since sign-off's slow corner takes the extracted
+# capacitance 1.12 times over, which put one net 4% over its limit.
+set design_margin 15
 # Sign-off's fast corner reads hold up to 0.02 ns worse than the router's extraction, so the margin
 # covers that.
 set setup_margin 0.05
