@@ -98,7 +98,9 @@ set signal_layers Metal2-TopMetal1
 # them detours through the channels: the mean clock arrival then grew by 0.4 ns from placement to
 # global route, and the port budgets and hold repair followed it.
 set clock_layers Metal2-TopMetal1
-set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4-TopMetal1 0.15}
+# Little capacity is held back. With 0.3 on Metal2 and Metal3 and 0.15 above, 238 edges of global
+# routing were over the reduced capacity where the west strip meets the horizontal channel.
+set layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4-TopMetal1 0}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
