@@ -19,7 +19,8 @@ proc repair_hold {margin} {
 # read 0.05 ns worse once extracted than on global routes, which this closes. Every net is
 # extracted exactly (-exact), since the quick estimate of most nets left scan hold misses of
 # 0.04 ns that the final extraction found.
-proc repair_after_route {setup_margin hold_margin rules} {
+proc repair_after_route {setup_margin hold_margin design_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules -exact] -hold_args -hold_missed_only
+    -extract_args [list -ext_model_file $rules -exact] -hold_args -hold_missed_only \
+    -design_args [list -slew_margin $design_margin -cap_margin $design_margin]
 }
