@@ -43,8 +43,10 @@ test: model-test function-top function-lane
 
 # Whole sign-off of each level, the lane first, since the top's run reads the lane's verdict
 # Only SIGNOFF PASS passes here: an open item leaves the level unsigned.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the run.
 SIGNOFF_JOBS ?= 6
-signed_off = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(1).full | tee build/signoff/$(1).full.log; \
+SIGNOFF_RECORD ?=
+signed_off = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(1).full | tee build/signoff/$(1).full.log; \
   tail -n 1 build/signoff/$(1).full.log | grep -q '^SIGNOFF PASS'
 
 signoff-lane: lane-views

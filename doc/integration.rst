@@ -6,7 +6,7 @@ Lukmanier-LUT is delivered to the chip as one hard block, ``lut_top``, with its 
 Views
 -----
 
-The build delivers the same set of views for the frozen design and for the ECO that takes the late kit update. Use the ECO views if your chip is built with the late kit, and the frozen views otherwise.
+The build delivers the views of the frozen design. The ECO that takes the late kit update is not in the build yet. It will deliver the same set of views, with the same outline and pin positions.
 
 .. list-table::
    :header-rows: 1
@@ -23,13 +23,13 @@ The build delivers the same set of views for the frozen design and for the ECO t
      - one
    * - Liberty
      - Timing model at the block's pins, with the block's clock tree included
-     - slow (1.08 V, 125 C) and fast (1.32 V)
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
    * - Netlist
      - Gate-level Verilog with the scan chains stitched, ``lut_lane`` kept as a module
      - one
    * - SPEF
-     - Extracted parasitics of each level
-     - one per corner
+     - Extracted parasitics of each level, at the extraction rules' nominal values
+     - one per level
    * - SDC
      - Constraints of the block
      - ``func`` and ``shift``
@@ -38,15 +38,14 @@ You build them from a clean checkout with the installed tools and PDK:
 
 .. code-block:: sh
 
-   make views       # frozen design
-   make eco-views   # ECO on the frozen database, with the late kit
+   make views
 
-Both targets build the layouts that they need first, so the first call takes as long as the whole flow. The views are written into the build area, which is not part of the repository. In the ECO views the SPEF is extracted, and the Liberty timed, with the 10% higher wire capacitance of the late kit. The ECO moves no macro, pin or lane, so the outline and the pin positions are the same in both versions.
+The target builds the layouts that it needs first, so the first call takes as long as the whole flow. The views are written into the build area, which is not part of the repository.
 
 Placement
 ---------
 
-The block is a 5:4 landscape rectangle of at most 2,958 x 2,366 um (7.0 mm2). Its final outline is set at RTL freeze from the measured synthesis, so take the size from the LEF.
+The block is a 5:4 landscape rectangle of 2,957.84 x 2,366.27 um (6.999 mm2), frozen with the RTL.
 
 A keep-out of 350 x 350 um at the south-east corner is left for your PLL. The block draws nothing in it on any layer, not even its power grid. The block is designed for placement in R0. If you mirror or rotate it, the keep-out and the pin sides move with it.
 
@@ -64,7 +63,7 @@ A keep-out of 350 x 350 um at the south-east corner is left for your PLL. The bl
    * - north
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
-The order of the pins along each edge is set by the block's pin placement script and is listed in the LEF. Take pin positions from the LEF rather than from this document.
+The order of the pins along each edge is set by the block's pin placement script and is listed in the LEF. Take pin positions from the LEF rather than from this document. The block's inputs have no antenna diodes of their own, so protect long wires into them on your side.
 
 Power
 -----

@@ -54,3 +54,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 top = "lut_lane_tb"
 files = ["tb/lut_tb_pkg.sv", "tb/lut_lane_tb.sv"]
 plusargs = ["+test=queue +seed=3", "+test=bus +seed=4", "+test=matrix +seed=5"]
+
+# Outline frozen at RTL freeze
+[[goal]]
+figure = "die_width_um"
+max = 1276.8
+
+[[goal]]
+figure = "die_height_um"
+max = 1156.68
