@@ -11,9 +11,9 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog
 .PHONY: scan-flush scan-flush-lane scan-flush-top reset-check flat-timing
 
 # Flush every chain of one routed level
-# $(call flush,LEVEL,OPTIONS)
-flush = dir=$(CHECKS_DIR)/scan/$(1); rm -rf $$dir; \
-  $(PYTHON) scripts/scan_flush.py prepare --netlist build/$(1)/final.v --liberty $(CELL_LIBERTY) $(2) --out $$dir || exit 1; \
+# $(call flush,LEVEL,OPTIONS,NETLIST,FOLDER)
+flush = dir=$(if $(4),$(4),$(CHECKS_DIR)/scan/$(1)); rm -rf $$dir; \
+  $(PYTHON) scripts/scan_flush.py prepare --netlist $(if $(3),$(3),build/$(1)/final.v) --liberty $(CELL_LIBERTY) $(2) --out $$dir || exit 1; \
   timeout $(CHECK_TIMEOUT) $(call simulate,$$dir/files.f,scan_flush_tb,$(CHECK_CPUS)) 2>&1 | tee $$dir/simulation.log; \
   $(PYTHON) scripts/scan_flush.py judge --out $$dir --log $$dir/simulation.log --status $${PIPESTATUS[0]}
 

@@ -165,17 +165,34 @@ own-checks: flow-own-checks
 # Plant a fault for each new own check and see the check fail on it
 FAULTS_DIR := build/faults
 
-own-checks-faults: lane-final
-	$(PYTHON) scripts/plant_faults.py $(FAULTS_DIR) constraints/lane_func.sdc build/signoff/lane.full
+own-checks-faults: lane-final reset-check
+	$(PYTHON) scripts/plant_faults.py $(FAULTS_DIR) constraints/lane_func.sdc build/signoff/lane.full \
+	  $(LANE_DIR)/final.v $(CHECKS_DIR)/reset
 	@status=0; \
 	if $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),scripts/check_clock_slew.tcl,CHECK_SDC=$(FAULTS_DIR)/tight_slew.sdc STAGE_CORNERS="$(CORNERS)"); then \
 	  echo "faults: the clock slew check passed a planted fault" >&2; status=1; \
+	fi; \
+	if $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),scripts/check_cells.tcl,CHECK_OVERRIDES=$(FAULTS_DIR)/cells.tcl); then \
+	  echo "faults: the cell check passed a planted fault" >&2; status=1; \
+	fi; \
+	if $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),scripts/check_clock.tcl,CHECK_OVERRIDES=$(FAULTS_DIR)/clock.tcl); then \
+	  echo "faults: the clock check passed a planted fault" >&2; status=1; \
+	fi; \
+	if $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),scripts/check_floorplan.tcl,CHECK_OVERRIDES=$(FAULTS_DIR)/floorplan.tcl); then \
+	  echo "faults: the floorplan check passed a planted fault" >&2; status=1; \
 	fi; \
 	if $(PYTHON) scripts/check_topmetal2.py fault $(FAULTS_DIR)/topmetal2.gds; then \
 	  echo "faults: the TopMetal2 check passed a planted fault" >&2; status=1; \
 	fi; \
 	if $(PYTHON) scripts/check_em.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef lane $(LANE_DIR)/final.def $(FAULTS_DIR)/em; then \
 	  echo "faults: the electromigration check passed a planted fault" >&2; status=1; \
+	fi; \
+	if ($(call flush,lane,,$(FAULTS_DIR)/lane_scan.v,$(FAULTS_DIR)/scan)); then \
+	  echo "faults: the scan flush passed a planted fault" >&2; status=1; \
+	fi; \
+	if $(PYTHON) scripts/reset_check.py judge --out $(FAULTS_DIR)/reset --log $(FAULTS_DIR)/reset/simulation.log \
+	  --vcd $(FAULTS_DIR)/reset/reset_check.vcd --status 0; then \
+	  echo "faults: the reset check passed a planted fault" >&2; status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "faults: every check failed on its planted fault"; fi; \
 	exit $$status

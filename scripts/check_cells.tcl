@@ -4,6 +4,11 @@ set level $::env(LEVEL)
 set build $::env(LEVEL_DIR)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
 source flow/setup.tcl
+
+# Settings of a planted fault
+if {[info exists ::env(CHECK_OVERRIDES)]} {
+  source $::env(CHECK_OVERRIDES)
+}
 load_stage $stage
 puts "cells: $level, $build/$stage.odb"
 

@@ -7,6 +7,11 @@ if {![info exists ::env(VIEW_CORNER)]} {
   set ::env(VIEW_CORNER) typ
 }
 source flow/setup.tcl
+
+# Settings of a planted fault
+if {[info exists ::env(CHECK_OVERRIDES)]} {
+  source $::env(CHECK_OVERRIDES)
+}
 source flow/early_clock.tcl
 load_stage $stage
 load_timing 1

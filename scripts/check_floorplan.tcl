@@ -4,6 +4,11 @@ set level $::env(LEVEL)
 set build $::env(LEVEL_DIR)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 source flow/setup.tcl
+
+# Settings of a planted fault
+if {[info exists ::env(CHECK_OVERRIDES)]} {
+  source $::env(CHECK_OVERRIDES)
+}
 source flow/stitch.tcl
 source scripts/wires.tcl
 load_stage $stage
