@@ -33,7 +33,9 @@ if {$corner eq "slow"} {
   # The abstract lists each TopMetal1 supply strap as an obstruction too, which would stop the
   # top's straps from running over the lane's own, so those copies are dropped. It also lists the
   # lane's wire that leaves a signal pin as an obstruction right against the pin, where the top's
-  # wire then breaks the spacing rule. Such a wire joins its pin's shapes instead.
+  # wire then breaks the spacing rule. Such a wire joins its pin's shapes instead. Supply pins take
+  # no obstruction, since a cell's metal at the edge can touch the ends of both rails, and joined
+  # to one of them it shorts the two supplies in the abstract.
   set lef_file $build/$design_top.lef
   set handle [open $lef_file]
   set lines [split [read $handle] "\n"]
@@ -45,7 +47,11 @@ if {$corner eq "slow"} {
   foreach line $lines {
     if {[regexp {^\s*PIN (\S+)} $line -> pin]} { set section pin }
     if {[regexp {^\s*OBS} $line]} { set section obs }
+    if {[regexp {^\s*USE (POWER|GROUND)} $line]} { set section supply }
     if {[regexp {^\s*LAYER (\S+)} $line -> layer]} continue
+    if {$section eq "supply" && $layer eq "TopMetal1" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      dict set strap_boxes "$x0 $y0 $x1 $y1" 1
+    }
     if {$section eq "pin" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
       if {$layer eq "TopMetal1"} {
         dict set strap_boxes "$x0 $y0 $x1 $y1" 1
