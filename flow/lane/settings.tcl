@@ -13,10 +13,11 @@ set band_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
 set lane_width 1276.8
 set lane_height_max 1160.0
 set target_utilization 0.64
-# A halo of 1.44 um keeps one row between the memory rows and the band while the rows snap to
-# 3.78 um, and the band macro's pin edge still loses a whole row to it.
-set macro_halo_x 1.44
-set macro_halo_y 1.44
+# The halo keeps the cells' n-well 1.8 um from the memories' own (the kit's NW.b1). At 1.44 um the
+# deck found 108 places where the wells came 0.8 to 1.5 um apart, along the macro rows and beside
+# the pair macro.
+set macro_halo_x 2.4
+set macro_halo_y 2.4
 set pin_layer Metal3
 
 # West edge pins in order from south to north, east edge likewise
