@@ -92,7 +92,7 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - +1.295
      - 0
      - +0.023
-     - 0 (1 gcell edge over the reduced capacity by one track)
+     - 1 gcell edge over the reduced capacity by one track
      - 0
      - 591,378
      - `Lane views, port diodes and the top's hold <views_and_hold.rst>`_
@@ -105,6 +105,26 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - 8 gcell edges over the reduced capacity by one track
      - 0
      - 167,930
+     - `Lane views, port diodes and the top's hold <views_and_hold.rst>`_
+   * - 6
+     - lane
+     - routed, GDS
+     - +1.046
+     - 0
+     - +0.028
+     - 1 gcell edge over the reduced capacity by one track
+     - 0
+     - 585,921
+     - `Lane views, port diodes and the top's hold <views_and_hold.rst>`_
+   * - 6
+     - top
+     - routed, GDS
+     - +2.419
+     - 0
+     - +0.022
+     - 8 gcell edges over the reduced capacity by one track
+     - 0
+     - 167,255
      - `Lane views, port diodes and the top's hold <views_and_hold.rst>`_
 
 Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit. In run 4 the flow reads the SDC again after each wire estimate, and the top ends with 166 hold cells (0.92%).

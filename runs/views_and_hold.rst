@@ -1,7 +1,7 @@
 Lane views, port diodes and the top's hold
 ==========================================
 
-This record covers run 5: both levels rebuilt with lane timing views that carry the lane's own
+This record covers runs 5 and 6: both levels rebuilt with lane timing views that carry the lane's own
 wire delays, and the changes that the new views called for at the top. Each step was judged on
 the router's own figures at global route and after the repair on extracted wires, and the last
 layout with sign-off's slack, electrical, antenna and clock checks.
@@ -65,7 +65,7 @@ are now kept through every repair.
 
 The top's clock ports drove long wires unbuffered, with edges of 0.44 ns (``clk_pix``) and
 0.89 ns (``clk_ring``) at the slow corner. The flow now buffers long clock wires at the top, and the
-worst edge in either tree is 0.32 ns.
+worst edge in either tree is 0.25 ns on run 6.
 
 .. list-table::
    :header-rows: 1
@@ -114,11 +114,72 @@ worst edge in either tree is 0.32 ns.
      - 249 (0.39%)
      - 113 (0.61%)
      - +2.20 ns
+   * - Macro halos of 2.4 um (run 6)
+     - 159 (0.25%)
+     - 85 (0.46%)
+     - +2.24 ns
 
-Run 5 at sign-off
+Supply short in the lane's abstract
+-----------------------------------
+
+A CI run of the flow on this layout failed sign-off's routing check at the top, and the first
+whole run of the top failed LVS, both on one fault:
+
+.. code-block:: text
+
+   fail shorts: 1 shorts: VDD to VSS on Metal1 at 17.435 808.920 um
+   fail shorts: 1 shorts: VDD [ANTENNA_1/VDD (215.76, 1169.91)] with VSS [ANTENNA_1/VSS (215.76, 1169.91)]
+
+The lane's abstract ended a VSS rail at 17.28 to 17.435 um in the top, and right beside it held a
+VDD shape of 0.155 to 0.8 um by 4.2 um. That shape was a cell's Metal1 at the lane's west edge,
+which the abstract lists as an obstruction. The flow joins an obstruction that touches a pin to
+that pin, so that the top keeps its spacing to the lane's wires, and this one touched the ends of
+a VDD and a VSS rail at once. The port diodes put cells at the very edge of the lane for the
+first time. Supply pins now take no obstruction, and no VDD shape of the abstract touches a VSS
+shape (two did before).
+
+N-well spacing at the memories (run 6)
+--------------------------------------
+
+The whole sign-off of the run-5 lane passed every check but DRC:
+
+.. code-block:: text
+
+   fail rule/NW.b1: 108 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+     at (638.40, 964.70) in lut_lane, (1031.48, 578.34) in lut_lane, (638.40, 191.98) in lut_lane and 105 more
+
+The markers lie along the row under the north memories (cell n-well at 964.29 um, the memories'
+at 965.115 um), along the row over the south memories, and beside the pair macro at every other
+row (1.2 and 1.52 um). The halos of 1.44 um were too narrow for the wells. Halos of 2.4 um cut the
+row next to each memory row and keep at least 2.16 um beside the pair macro. The lane lost 6,800
+um2 of its core to the wider halos, and its utilization stays 81.6%.
+
+Congestion
+----------
+
+With 0.3 of Metal2 and Metal3 and 0.15 of the layers above held back, the top's global route ended
+238 gcell edges over the reduced capacity, where the west strip meets the horizontal channel. The
+input registers sit in the 17 um strip beside their pins, and the wires to the east lanes leave it
+there. With 0.1 on Metal2 and Metal3 and nothing held back above, 8 edges stay over by one track
+each, all on tracks that are free, and the detailed router leaves no violation. The lane's global
+route has one edge over by one track.
+
+``scripts/report_channels.tcl`` counts the nets that cross each side of the channel junction on
+the routed top (DR-10):
+
+.. code-block:: text
+
+   channels: junction 1294.08 to 1331.04 um across, 1164.24 to 1201.20 um up
+   channels: west cut, 106 nets (Metal3 51 of 88 tracks, Metal4 2 of 77 tracks, Metal5 55 of 88 tracks)
+   channels: east cut, 78 nets (Metal2 1 of 77 tracks, Metal3 37 of 88 tracks, Metal4 2 of 77 tracks, Metal5 41 of 88 tracks)
+   channels: south cut, 47 nets (Metal2 2 of 77 tracks, Metal4 44 of 77 tracks, TopMetal1 1 of 16 tracks)
+   channels: north cut, 48 nets (Metal2 3 of 77 tracks, Metal4 43 of 77 tracks, TopMetal1 2 of 16 tracks)
+
+Run 6 at sign-off
 -----------------
 
-Sign-off's slack, electrical, antenna and clock checks pass at both levels.
+Sign-off's slack, electrical, routing, grid and macro checks pass at both levels in the CI run of
+the flow on run 6.
 
 .. list-table::
    :header-rows: 1
@@ -127,20 +188,15 @@ Sign-off's slack, electrical, antenna and clock checks pass at both levels.
      - Lane
      - Top
    * - Setup, slow corner
-     - +1.295 ns
-     - +2.120 ns
-   * - Hold, fast corner
-     - +0.023 ns
+     - +1.046 ns
+     - +2.419 ns
+   * - Hold, worst corner
+     - +0.028 ns
      - +0.022 ns
-   * - Hold, slow corner
-     - +0.203 ns
-     - +0.222 ns
-   * - Register clock edges, typical
-     - 60 ps
-     - 60 ps
 
-The flat timing of the top with the lanes' routed netlists and parasitics gives setup +0.938 ns
-and hold +0.032 ns between registers, and both routed netlists are proved equal to the RTL.
+The flat timing of the top with the lanes' routed netlists and parasitics (``make flat-timing`` on
+run 6) gives setup +0.865 ns and hold +0.031 ns between registers, and both routed netlists are
+proved equal to the RTL (``make equivalence`` in the same CI run).
 
 Not checked
 -----------
