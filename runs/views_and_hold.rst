@@ -198,6 +198,50 @@ The flat timing of the top with the lanes' routed netlists and parasitics (``mak
 run 6) gives setup +0.865 ns and hold +0.031 ns between registers, and both routed netlists are
 proved equal to the RTL (``make equivalence`` in the same CI run).
 
+Whole sign-off of run 6
+-----------------------
+
+The lane's whole run passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5771 s
+   PASS  lvs          11 of 11 items passed, 4800 s
+   PASS  ir           2 of 2 items passed, 4610 s
+   PASS  mutants      2 of 2 items passed, 5217 s
+   figures: ... power_mw=7.1546 period_ns=9.259 setup_slack_ns=1.0456 hold_slack_ns=0.028063 ...
+   SIGNOFF PASS lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The top's whole run went beside the lane's and ended with 25 checks passed:
+
+.. code-block:: text
+
+   ERROR ir           1 of 2 items passed, 4539 s
+           error drop/VSS: power.sources: ['TopMetal1', 445.1, 203.7] lies on no wire of VSS
+   ERROR lvs          10 of 11 items passed, 4606 s
+           error inside/lut_lane: nothing shows that this macro is clean: ...
+   ERROR drc          2 of 3 items passed, 8142 s
+           error run: klayout exited with -9: no output; see build/signoff/top.full/drc/extra4.log
+   FAIL  levels       0 of 1 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL top (not signed off): 25 passed; failed: ir, drc, lvs, levels, record
+
+The feed points in the configuration came from an earlier grid and were printed again. LVS and the
+levels check need the lane's own run to have passed first. Run again after the lane's run on the
+same layout, the three pass:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2682 s
+   PASS  lvs          10 of 10 items passed, 2720 s
+           note: black boxes, not checked inside: lut_lane (passed in build/signoff/lane.full/report.json)
+   PASS  levels       1 of 1 items passed, 0 s
+
+The top's IR drop is 0.30% on VDD and 0.19% on VSS against 1.0%, and the electromigration check
+passes on both levels' currents. The top's DRC was killed for lack of memory while two extra decks
+ran side by side (one held 41 GB of 48 GB), so it has no result yet. It must run with nothing else
+on the machine. The top has no row in ``runs/signoff.csv`` yet.
+
 Not checked
 -----------
 

@@ -1,0 +1,16 @@
+name,figure,value
+lane,bench_latency_cycles,23
+lane,bench_mpixels_per_s,432.2
+lane,bench_table_load_us,164.1
+lane,cell_area_um2,585921
+lane,core_area_um2,979740
+lane,die_area_um2,1.47685e+06
+lane,excepted_endpoints,0
+lane,exceptions,3
+lane,hold_slack_ns,0.028063
+lane,period_ns,9.259
+lane,power_mw,7.15456
+lane,setup_slack_ns,1.04558
+lane,synth_cells,36452
+lane,timed_endpoints,16531
+lane,wire_length_um,1.76635e+06

@@ -6,34 +6,52 @@ Lukmanier-LUT is the colour pipeline of a cinema camera's monitor output, betwee
 
 ## Targets and results
 
-Figures come from commit 4a8644c, made with `make flow-ci` and sign-off runs on that layout (run 4 in [runs/](runs/README.rst), which holds every run and its record). Neither level is signed off yet.
+Figures come from commit 891dc74 (run 6 in [runs/](runs/README.rst), which holds every run and its record): timing, limits and routing from the CI run of `make flow-ci` on that commit, bench figures from `make test`, and the own checks from the same run. The whole sign-off of each level is given below the table. Neither level is signed off yet.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| Pixel clock, slow corner, 5% OCV (sign-off) | 9.259 ns | setup +1.173 ns, hold +0.078 ns | setup +2.519 ns, hold -0.017 ns at the fast corner (open) | 4 |
+| Pixel clock, slow corner, 5% OCV (sign-off) | 9.259 ns | setup +1.046 ns, hold +0.028 ns | setup +2.419 ns, hold +0.022 ns | 6 |
+| Flat timing of the top with the routed lanes | 0 | | setup +0.865 ns, hold +0.031 ns | 6 |
 | Throughput (testbench) | 432 Mpixel/s | 432.2 Mpixel/s | | bench |
 | Latency (testbench) | at most 24 cycles | 23 cycles | | bench |
 | Table load in blanking (testbench) | 800 us | 164.1 us | | bench |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 97.2% | bench |
 | Mutants caught (all, control) | 85%, 70% | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 | bench |
-| Utilization | 64% | 82.3% (open) | 43.8% of placeable rows | 4 |
-| Outline | at most 7.0 mm2 | 1276.8 x 1156.68 um | 2957.84 x 2366.27 um, 6.999 mm2 | 4 |
-| Hold-fixing cells | under 2% of area | 885, 1.36% | 166, 0.92% | 4 |
-| Delay cells, sg13g2_buf_1 | few, none | 0, 0 | 0, 0 | 4 |
-| Router violations, overflow | 0 | 0, 0 | 0, 0 | 4 |
-| Static IR drop | 2.0% lane, 1.0% top | 0.05% | not run | 4 |
-| Scan chains | at most 1,000 flip-flops | 6 of 601 to 605 | 505, 664, 664 | 4 |
+| Utilization | 64% | 81.6% (open) | 43.4% of its region | 6 |
+| Outline | at most 7.0 mm2 | 1276.8 x 1156.68 um | 2957.84 x 2366.27 um, 6.999 mm2 | 6 |
+| Hold-fixing cells | under 2% of area | 159, 0.25% | 85, 0.46% | 6 |
+| Delay cells, sg13g2_buf_1 | few, none | 0, 0 | 0, 0 | 6 |
+| Router violations | 0 | 0 | 0 | 6 |
+| Global-route edges over the reduced capacity | 0 | 1, by one track | 8, by one track each | 6 |
+| Register clock edges, typical corner | 150 ps | 75 ps | 78 ps | 6 |
+| Worst clock-tree edge, slow corner (no limit set) | | 214 ps | 254 ps | 6 |
+| Static IR drop (sign-off) | 2.0% lane, 1.0% top | 0.06% | 0.30% | 6 |
+| Scan chains | at most 1,000 flip-flops | 6 of 601 to 605 | 505, 664, 664 | 6 |
+| Routed netlist equal to the RTL (equivalence proof) | | proved | proved | 6 |
+
+### Whole sign-off
+
+`signoff run` ran whole on the run-6 layouts of both levels (`make signoff-lane`, `make signoff-top`; reports in `build/signoff/lane.full` and `top.full`).
+
+| Level | Verdict | What failed or did not end |
+|---|---|---|
+| lane | SIGNOFF PASS, 28 checks passed (lock, run from the checkout, passes too) | nothing; IR drop 0.06%, power 7.15 mW, DRC and LVS clean |
+| top | not signed off | drc did not end: the kit deck's KLayout was killed for lack of memory (one extra deck held 41 GB of the 48 GB machine while another ran). ir and lvs erred in the whole run, ir on four stale feed points and lvs because the lane had not passed yet; a rerun of ir, lvs and levels on the same layout (`build/signoff/top.fix`) passes all three (IR 0.30% on VDD, 0.19% on VSS). record has no top row yet. The other 25 checks passed |
+
+The lane's utilization is the project's own item and stays open although sign-off passes. The lane's figures are recorded in `runs/signoff.csv`.
 
 ## What is closed and what is open
 
-Closed, by the runs named above: the interface specification, the bit-exact reference model, the RTL of both levels, the testbench (all twelve runs and the three lane-level runs pass, and the mutant bars are met at both levels), the flow of both levels at full size from synthesis through routing to GDS, and the own checks for scan flush, the four-state reset check, hold-cell share, banned cells, clock slew, TopMetal2 and electromigration.
+Closed: the interface specification, the bit-exact reference model, the RTL of both levels, which is frozen (see the design specification, section RTL freeze), the testbench, the flow of both levels at full size from synthesis through routing to GDS, the equivalence proof of both routed netlists, flat timing, and the own checks for scan flush, the four-state reset check, hold-cell share, banned cells, utilization, clock skew and insertion delay, clock-tree slew, TopMetal2 and electromigration. Each own check was seen to fail on a planted fault (`make own-checks-faults`).
 
 Open, each with its figure in `signoff/pending`:
 
-- The lane's utilization is 82.3% against the specification's 64%. The die limit of 7.0 mm2 caps the lane at 1276.8 x 1156.68 um, and its cells need 1262.5 um of height at 64%.
+- The lane's utilization is 81.6% against the specification's 64%. The die limit of 7.0 mm2 caps the lane at 1276.8 x 1156.68 um. A lane at 64% needs 1364.8 x 1227.1 um, and the 5:4 die around four of them 7.86 mm2, so the two targets cannot both be met at four lanes. The design is frozen at the 7.0 mm2 die.
 - The block holds about 153,000 synthesized cells with four lanes against the plan's 112,000. Three lanes would come nearer, but would carry only 324 Mpixel/s, so `LANES` is 4.
-- The top misses hold by 0.017 ns at 5 scan inputs at the fast corner, and one net into a lane's scan input breaks the antenna rule.
-- Flat timing of the top with the lanes' netlists and parasitics misses hold by 0.062 ns at the fast corner.
-- Not run to the end yet: the whole sign-off of either level (the lane's drc and the top's decks, ir and power did not finish), the ECO for the late kit update, and RTL freeze.
+- The global route of the top ends 8 gcell edges over the reduced capacity by one track each, on tracks that are free, where the west strip meets the horizontal channel. The detailed router leaves no violation.
+- The SDCs set no slew limit on clock paths, so the clock-tree slew check only reports.
+- The top's DRC has not run to the end (out of memory) and the top's figures are not yet in `runs/signoff.csv`, so the top is not signed off. Both stand in `signoff/pending`.
+- Not done: the ECO for the late kit update.
 
 ## Using the repository
 
@@ -41,7 +59,7 @@ The test command, which CI also runs:
 
     make test
 
-It runs the reference model's self-test and `signoff run --only lock,design,bench,coverage,mutants` at both levels. `make flow-ci` runs the flow at full size at both levels through detailed routing with the floorplan, cell and clock checks, `signoff run --early` and sign-off's timing, limit, macro, grid and routing checks. `make scan-flush reset-check flat-timing` run the scan flush, the four-state reset check and the flat timing of the top with its lanes. `make views` builds the hand-off views of both levels under `build/views/`.
+It runs the reference model's self-test and `signoff run --only lock,design,bench,coverage,mutants` at both levels. `make flow-ci` runs the flow at full size at both levels through detailed routing with the floorplan, cell and clock checks, `signoff run --early` and sign-off's timing, limit, macro, grid and routing checks. `make equivalence` proves both routed netlists equal to the RTL. `make scan-flush reset-check flat-timing` run the scan flush, the four-state reset check and the flat timing of the top with its lanes. CI runs all of these. `make signoff` rebuilds every level, runs the whole sign-off of the lane and then the top, and every own check with its planted faults, and fails unless each level says SIGNOFF PASS. It takes about two and a half hours and most of the machine's 48 GB; run nothing else beside it. `make views` builds the hand-off views of both levels under `build/views/`.
 
 | Folder | Contents |
 |---|---|
