@@ -6,7 +6,7 @@ Lukmanier-LUT is the colour pipeline of a cinema camera's monitor output, betwee
 
 ## Targets and results
 
-Figures come from commit 891dc74 (run 6 in [runs/](runs/README.rst), which holds every run and its record): timing, limits and routing from the CI run of `make flow-ci` on that commit, bench figures from `make test`, and the own checks from the same run. The whole sign-off of each level is given below the table. Neither level is signed off yet.
+Figures come from commit 891dc74 (run 6 in [runs/](runs/README.rst), which holds every run and its record): timing, limits and routing from the CI run of `make flow-ci` on that commit, bench figures from `make test`, and the own checks from the same run. The whole sign-off of each level is given below the table. The lane passes it, and the top is not signed off yet.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
