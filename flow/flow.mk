@@ -76,7 +76,7 @@ lane-final: lane-route
 # Views of the routed lane, one corner a session
 lane-views: lane-final
 	@for corner in $(CORNERS); do \
-	  $(call stage,$(LANE_DIR),views_$$corner) "$(LANE_DIR)/final.odb $(LANE_SETTINGS) flow/abstract.tcl constraints/lane_func.sdc" \
+	  $(call stage,$(LANE_DIR),views_$$corner) "$(LANE_DIR)/final.odb $(LANE_SETTINGS) flow/abstract.tcl flow/abstract_lef.py constraints/lane_func.sdc" \
 	    "$(LANE_DIR)/lut_lane_$$corner.lib" $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),flow/abstract.tcl,VIEW_CORNER=$$corner) || exit 1; \
 	done
 
@@ -124,7 +124,7 @@ TOP_VIEWS := $(TOP_DIR)/lut_top.lef $(foreach corner,$(CORNERS),$(TOP_DIR)/lut_t
 
 top-views: top-final
 	@for corner in $(CORNERS); do \
-	  $(call stage,$(TOP_DIR),views_$$corner) "$(TOP_DIR)/final.odb $(LANE_VIEWS) $(TOP_SETTINGS) flow/abstract.tcl constraints/top_func.sdc" \
+	  $(call stage,$(TOP_DIR),views_$$corner) "$(TOP_DIR)/final.odb $(LANE_VIEWS) $(TOP_SETTINGS) flow/abstract.tcl flow/abstract_lef.py constraints/top_func.sdc" \
 	    "$(TOP_DIR)/lut_top_$$corner.lib" $(call layout,top,$(TOP_DIR),$(TOP_CPUS),flow/abstract.tcl,VIEW_CORNER=$$corner) || exit 1; \
 	done
 
