@@ -163,7 +163,8 @@ own-checks: flow-own-checks
 	  lane $(LANE_DIR)/final.def build/signoff/lane.full top $(TOP_DIR)/final.def build/signoff/top.full
 
 # Contact of the top's metal with every connected lane pin
-# Sign-off's LVS and routing checks passed run 7, whose top left eleven lane pins without metal.
+# Sign-off's LVS and routing checks passed run 7, whose top left eleven lane pins without metal. The
+# check also takes the top's metal off one connected pin and fails unless it then finds that pin open.
 pin-contact: top-final
 	$(PYTHON) scripts/check_pin_contact.py $(TOP_DIR)/final.gds $(TOP_DIR)/final.def lut_top lut_lane
 

@@ -60,14 +60,27 @@ if len(copies) != len(placed):
     fail(f"{gds} places {len(copies)} copies of {block_name}, {def_file} {len(placed)}")
 
 # Check each pin of each copy against the top's own metal on the pin's layer
-# A pin's metal is every drawn shape of the block that touches the pin shape.
+# A pin's metal is every drawn shape of the block within 10 um that touches the pin shape, and the
+# top's metal is every shape below the top, except those inside the block's copies, that touches it.
+reach = round(10 / layout.dbu)
+margin = round(1 / layout.dbu)
 checked = 0
 failures = 0
+planted = None
+
+
+def metal_near(cell, layer, box, skip=None):
+    """The merged shapes of a layer below a cell that touch a box."""
+    shapes = cell.begin_shapes_rec_touching(layer, box)
+    if skip is not None:
+        shapes.unselect_cells([skip])
+    return db.Region(shapes).merged()
+
+
 for metal, number in METALS.items():
     drawn, pin_layer, label_layer = (layout.find_layer(number, datatype) for datatype in (0, 2, 25))
     if pin_layer is None or block.shapes(pin_layer).is_empty():
         continue
-    block_metal = db.Region(block.begin_shapes_rec(drawn)).merged()
     labels = [(shape.text_string, shape.text_pos) for shape in block.shapes(label_layer).each() if shape.is_text()] \
         if label_layer is not None else []
     # Supply pins are the grid's, which the decks and the grid check judge
@@ -79,24 +92,43 @@ for metal, number in METALS.items():
         names = [text for text, spot in labels if box.contains(spot)]
         if not names:
             fail(f"{metal} pin shape at {box.to_dtype(layout.dbu)} of {block_name} has no label")
-        pins.append((names[0], block_metal.interacting(db.Region(box))))
-    top_metal = db.Region(top.shapes(drawn))
-    for inst in top.each_inst():
-        if inst.cell.cell_index() != block.cell_index():
-            top_metal += db.Region(inst.cell.begin_shapes_rec(drawn)).transformed(inst.cplx_trans)
-    top_metal.merge()
+        pin_metal = metal_near(block, drawn, box.enlarged(reach, reach)).interacting(db.Region(box))
+        if pin_metal.is_empty():
+            fail(f"{metal} pin {names[0]} of {block_name} has no drawn metal")
+        pins.append((names[0], pin_metal))
     print(f"pin contact: {metal}, {len(pins)} pin shapes of {block_name} in {len(copies)} copies")
+
+    targets = []
     for copy, place in copies:
         for pin, pin_metal in pins:
-            checked += 1
-            if not top_metal.interacting(pin_metal.transformed(place)).is_empty():
-                continue
-            if (copy, pin) in unloaded:
-                print(f"pin contact: --   {copy}/{pin} is open in the top's netlist")
-                continue
-            failures += 1
-            print(f"pin contact: FAIL {copy}/{pin}: no metal of the top touches the pin's {metal}")
+            metal_shape = pin_metal.transformed(place)
+            top_metal = metal_near(top, drawn, metal_shape.bbox().enlarged(margin, margin), block.cell_index())
+            targets.append((copy, pin, metal_shape, top_metal))
 
+    for copy, pin, metal_shape, top_metal in targets:
+        checked += 1
+        if not top_metal.interacting(metal_shape).is_empty():
+            continue
+        if (copy, pin) in unloaded:
+            print(f"pin contact: --   {copy}/{pin} is open in the top's netlist")
+            continue
+        failures += 1
+        print(f"pin contact: FAIL {copy}/{pin}: no metal of the top touches the pin's {metal}")
+
+    # Planted fault: with the top's metal taken off one connected pin, that pin must be found open
+    if planted is None:
+        for copy, pin, metal_shape, top_metal in targets:
+            if (copy, pin) in unloaded or top_metal.interacting(metal_shape).is_empty():
+                continue
+            planted = (copy, pin)
+            faulty = top_metal - top_metal.interacting(metal_shape)
+            if not faulty.interacting(metal_shape).is_empty():
+                fail(f"planted fault: with the top's {metal} taken off {copy}/{pin}, the pin was not found open")
+            print(f"pin contact: planted fault: with the top's {metal} taken off {copy}/{pin}, the pin is found open")
+            break
+
+if planted is None:
+    fail("no connected pin to plant a fault on")
 if checked == 0:
     fail(f"no pin of {block_name} was checked")
 print(f"pin contact: {checked} pins checked, {len(unloaded)} open in the netlist, {failures} without contact")
