@@ -19,7 +19,7 @@ The build delivers the views of the frozen design. The ECO that takes the late k
      - Full layout of ``lut_top``, with the lanes and the memories merged
      - one
    * - LEF abstract
-     - Outline, pins with their layers and positions, obstructions, TopMetal1 supply pins
+     - Outline, pins with their layers and positions, obstructions (the drawn shapes within 10 um of each signal pin, merged shapes elsewhere), TopMetal1 supply pins
      - one
    * - Liberty
      - Timing model at the block's pins, with the block's clock tree included

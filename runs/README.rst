@@ -146,5 +146,15 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - 0
      - 168,730
      - `Top DRC at the lanes' edges and the lanes' pins <top_drc.rst>`_
+   * - 9
+     - top
+     - routed, GDS, whole sign-off passed
+     - +2.219
+     - 0
+     - +0.016
+     - 27 gcell edges over the reduced capacity by one track
+     - 0
+     - 165,776
+     - `Top DRC at the lanes' edges and the lanes' pins <top_drc.rst>`_
 
-Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit. In run 4 the flow reads the SDC again after each wire estimate, and the top ends with 166 hold cells (0.92%). Run 8 was reverted because sign-off's routing check times out on its abstract, so the repository builds run 7.
+Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit. In run 4 the flow reads the SDC again after each wire estimate, and the top ends with 166 hold cells (0.92%). Run 8 was reverted because sign-off's routing check times out on its abstract. Run 9 keeps the lane's drawn shapes only near its pins and merged shapes elsewhere; the repository builds run 9.

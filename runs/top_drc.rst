@@ -1,7 +1,7 @@
 Top DRC at the lanes' edges and the lanes' pins
 ===============================================
 
-Runs 7 and 8 change only the top's floorplan and the lane's abstract. The lane's layout is unchanged, and its GDS is the same file as in run 6.
+Runs 7 to 9 change only the top's floorplan and the lane's abstract. The lane's layout is unchanged, and its GDS is the same file as in run 6.
 
 First complete DRC of the top
 -----------------------------
@@ -57,40 +57,49 @@ Results
      - Run 6
      - Run 7
      - Run 8
+     - Run 9
    * - Top DRC markers (sign-off)
      - 4,146
      - 1 (M3.d)
      - not run to the end
+     - 0
    * - Connected lane pins without the top's metal (probe)
      - not probed
      - 11
      - 0
+     - 0 (``make pin-contact``)
    * - Router's uncounted faults between cells and abstracts
      - 152
      - 41
      - 8
+     - 13
    * - Setup slack (ns)
      - +2.419 (sign-off)
      - +1.664 (sign-off)
      - +2.413 (sign-off)
+     - +2.219 (sign-off)
    * - Hold slack (ns)
      - +0.022 (sign-off)
      - +0.030 (sign-off)
      - +0.035 (sign-off)
+     - +0.016 (sign-off)
    * - Hold cells
      - 85 (0.46%)
      - 234 (1.44%)
      - 101 (0.55%)
+     - 129 (0.80%)
    * - Global-route edges over the reduced capacity
      - 8, by one track
      - 25, by one track
      - 5, by one track at most
+     - 27, by one track
    * - Top standard-cell area (um2)
      - 167,255
      - 170,989
      - 168,730
+     - 165,776
 
-In run 7, 218 of the 234 hold cells were inserted after the tree on 48 endpoints. The worst was a scan hop from the early-clocked input register ``u_split.user[0]`` to the west column's copy ``u_broadcast.cfg_start[0]``, which took a chain of 22 buffers for a hold miss of 0.96 ns. The stitch orders the chains by location, and run 7's rows put these two flip-flops next to each other. Run 8 places them apart again.
+In run 7, 218 of the 234 hold cells were inserted after the tree on 48 endpoints. The worst was a scan hop from the early-clocked input register ``u_split.user[0]`` to the west column's copy ``u_broadcast.cfg_start[0]``, which took a chain of 22 buffers for a hold miss of 0.96 ns. The stitch orders the chains by location, and run 7's rows put these two flip-flops next to each other. Run 8 places them apart again, and run 9 has 129 hold cells (0.80%).
 
 Run 8's sign-off
 ----------------
@@ -102,6 +111,27 @@ A run of the layout and timing checks on run 8 (``--only timing,routing,antenna,
 
 The abstract of drawn shapes lists every shape of the lane, 460,000 rectangles before and many more after, and the rule check of a tile over the lanes reads them all. The CI run of the same commit failed on that time-out in its routing check too, so run 8 was reverted and the repository builds run 7 again. Run 8's DRC was started and stopped unfinished.
 
-The open pins of run 7 stay open, listed in ``signoff/pending`` under ``top_pin_contact``, and ``make pin-contact`` fails on them (11 pins). On run 8 the same check finds none. A fix that keeps the drawn shapes only near the lanes' pins, and merged shapes elsewhere, is the next step.
+The open pins of run 7 stayed open until run 9.
 
-``runs/signoff.csv`` holds run 7's top figures from its whole run with ``--record``.
+Run 9: drawn shapes near the pins, merged shapes elsewhere
+-----------------------------------------------------------
+
+The lane's views stage writes both abstracts, and ``flow/abstract_lef.py`` combines them. Within 10 um of each of the lane's 120 signal pins, on Metal1 to Metal5, the merged obstructions are cut away and the drawn shapes, cut to the same windows, take their place; drawn shapes that touch a pin on its layer, one after another inside the windows, join the pin. TopMetal1 copies of the supply straps are dropped and wide obstructions grown by 0.03 um as before. The abstract holds 478,731 rectangles (run 7: 460,456; run 8: 1,675,126): 5,848 merged obstructions were cut, 23,390 drawn shapes lie in the windows and 464 joined the pins.
+
+- ``make pin-contact`` on run 9: 480 lane pins checked, 0 connected pins without the top's metal, and the nine unloaded outputs open in the netlist. The check now reads only the shapes near each pin (3 s, against 18 minutes), takes the top's metal off one connected pin and fails unless it then finds that pin open, and runs in CI. On an earlier top layout built with the merged abstract it fails with 14 open pins.
+- Sign-off's routing check of the tile over the lanes (tile 37) took 23 minutes, against 21 in run 7 and more than 30 in run 8. The top's configuration sets ``patience = 2``, which doubles every tool's time-out, since 23 of 30 minutes leaves little room on a busier machine.
+- The router counts no violation and leaves 13 faults between cells and abstracts uncounted (DRT-9916). A rule check of the routed database lists 24 Metal1 spacing faults, all on the west edge of ``u_lane0`` and ``u_lane1`` (x = 17.28 to 17.43 um) between the top's supply and the lanes' drawn Metal1 near their pins, which carry no net in the abstract. The kit's deck, which reads the lanes' real layout, finds none of them.
+- The kit's antenna deck, made stricter so that a diode counts only on its own net and a driver reached only through a higher metal does not count as a diode, was run once outside the flow on run 9's GDS (50 minutes): 0 markers in every rule. It is not part of the flow or CI.
+
+The whole sign-off of run 9 (``signoff run signoff/top.toml --record``, started before ``patience`` was set) passed every check::
+
+   PASS  lvs          10 of 10 items passed, 5753 s
+   PASS  drc          3 of 3 items passed, 6301 s
+           note: black boxes, not checked inside: lut_lane (passed in build/signoff/lane.full/report.json)
+           note: density was not checked
+   PASS  ir           2 of 2 items passed, 6311 s
+   PASS  routing      6 of 6 items passed, 6722 s
+   PASS  mutants      2 of 2 items passed, 6919 s
+   SIGNOFF PASS top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup slack +2.219 ns (slow corner), hold slack +0.016 ns (fast corner, shift and func), IR drop 0.07% on VDD and 0.10% on VSS, 0 DRC markers, 0 opens and 0 shorts, 34.4 mW. ``runs/signoff.csv`` holds these figures. The lanes are black boxes to the top's DRC; the lane's own whole run passed its DRC.
