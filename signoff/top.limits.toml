@@ -67,3 +67,8 @@ min = 432.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# outline at RTL freeze: the 7.0 mm2 limit binds, since 64% at the measured cell area would need more
+[[goal]]
+figure = "die_area_um2"
+max = 7000000.0
