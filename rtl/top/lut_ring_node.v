@@ -26,15 +26,21 @@ module lut_ring_node #(
   localparam [1:0] STATUS_REFUSED = 2'd2;
 
   // Input stage
+  // A reset can end inside a burst, where the next word may be a data word. The node takes no word
+  // until it has sampled ring_in_valid at 0, and forwards none of those it drops, so that it neither
+  // performs a data word as a header nor hands a misaligned burst to the nodes after it.
+  reg        aligned;
   reg        in_valid;
   reg [31:0] in_data;
 
   always @(posedge clk_ring or negedge rst_n) begin
     if (!rst_n) begin
+      aligned <= 1'b0;
       in_valid <= 1'b0;
       in_data <= 32'd0;
     end else begin
-      in_valid <= ring_in_valid;
+      aligned <= aligned | ~ring_in_valid;
+      in_valid <= ring_in_valid & aligned;
       in_data <= ring_in_data;
     end
   end
