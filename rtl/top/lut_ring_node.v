@@ -26,24 +26,35 @@ module lut_ring_node #(
   localparam [1:0] STATUS_REFUSED = 2'd2;
 
   // Input stage
-  // A reset can end inside a burst, where the next word may be a data word. The node takes no word
-  // until it has sampled ring_in_valid at 0, and forwards none of those it drops, so that it neither
-  // performs a data word as a header nor hands a misaligned burst to the nodes after it.
+  // A reset can end inside a burst, where the next word may be a data word. The node takes a word
+  // only once it has seen ring_in_valid at 0, so a burst that runs through the end of the reset is
+  // dropped whole. It is neither performed nor forwarded, and the nodes after this one see a gap.
+  // The gap may lie in the last cycle of the reset, so the register that remembers it has no reset.
+  reg        previous_valid;
   reg        aligned;
   reg        in_valid;
+  reg        in_taken;
   reg [31:0] in_data;
+
+  always @(posedge clk_ring) begin
+    previous_valid <= ring_in_valid;
+  end
 
   always @(posedge clk_ring or negedge rst_n) begin
     if (!rst_n) begin
       aligned <= 1'b0;
       in_valid <= 1'b0;
+      in_taken <= 1'b0;
       in_data <= 32'd0;
     end else begin
-      aligned <= aligned | ~ring_in_valid;
-      in_valid <= ring_in_valid & aligned;
+      aligned <= aligned | ~previous_valid;
+      in_valid <= ring_in_valid;
+      in_taken <= aligned | ~previous_valid;
       in_data <= ring_in_data;
     end
   end
+
+  wire in_word = in_valid & in_taken;
 
   // Middle stage
   reg        middle_valid;
@@ -53,14 +64,14 @@ module lut_ring_node #(
   reg [31:0] answer;
 
   // Words alternate between header and data while the valid bit stays 1.
-  wire in_header = in_valid & ~(middle_valid & middle_header);
+  wire in_header = in_word & ~(middle_valid & middle_header);
 
   // Decide on the header in the middle stage, with its data word in the input stage
   wire [7:0] header_node = middle_data[31:24];
   wire [3:0] header_op = middle_data[23:20];
   wire [1:0] header_status = middle_data[19:18];
 
-  assign request = middle_valid & middle_header & in_valid & (header_node == NODE) &
+  assign request = middle_valid & middle_header & in_word & (header_node == NODE) &
                    ((header_op == OP_WRITE) | (header_op == OP_READ)) &
                    (header_status == STATUS_REQUEST);
   assign request_write = (header_op == OP_WRITE);
@@ -74,7 +85,7 @@ module lut_ring_node #(
       middle_replace <= 1'b0;
       middle_data <= 32'd0;
     end else begin
-      middle_valid <= in_valid;
+      middle_valid <= in_word;
       middle_header <= in_header;
       middle_replace <= request & ~request_write & request_done;
       middle_data <= in_data;
