@@ -55,7 +55,7 @@ lane-pdn: lane-scan
 	  "$(LANE_DIR)/pdn.odb" $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),flow/pdn.tcl)
 
 lane-place: lane-pdn
-	@$(call stage,$(LANE_DIR),place) "$(LANE_DIR)/pdn.odb $(LANE_SETTINGS) flow/place.tcl flow/stitch.tcl flow/report_cells.tcl constraints/lane_func.sdc" \
+	@$(call stage,$(LANE_DIR),place) "$(LANE_DIR)/pdn.odb $(LANE_SETTINGS) flow/place.tcl flow/stitch.tcl flow/early_clock.tcl flow/report_cells.tcl constraints/lane_func.sdc" \
 	  "$(LANE_DIR)/place.odb $(LANE_DIR)/place.def" $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),flow/place.tcl)
 
 lane-cts: lane-place
@@ -101,7 +101,7 @@ top-pdn: top-scan
 	  "$(TOP_DIR)/pdn.odb" $(call layout,top,$(TOP_DIR),$(TOP_CPUS),flow/pdn.tcl)
 
 top-place: top-pdn
-	@$(call stage,$(TOP_DIR),place) "$(TOP_DIR)/pdn.odb $(LANE_VIEWS) $(TOP_SETTINGS) flow/place.tcl flow/stitch.tcl flow/report_cells.tcl constraints/top_func.sdc" \
+	@$(call stage,$(TOP_DIR),place) "$(TOP_DIR)/pdn.odb $(LANE_VIEWS) $(TOP_SETTINGS) flow/place.tcl flow/stitch.tcl flow/early_clock.tcl flow/report_cells.tcl constraints/top_func.sdc" \
 	  "$(TOP_DIR)/place.odb $(TOP_DIR)/place.def" $(call layout,top,$(TOP_DIR),$(TOP_CPUS),flow/place.tcl)
 
 top-cts: top-place
@@ -186,6 +186,9 @@ own-checks-faults: lane-final reset-check
 	fi; \
 	if $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),scripts/check_floorplan.tcl,CHECK_OVERRIDES=$(FAULTS_DIR)/floorplan.tcl); then \
 	  echo "faults: the floorplan check passed a planted fault" >&2; status=1; \
+	fi; \
+	if $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),scripts/check_floorplan.tcl,CHECK_OVERRIDES=$(FAULTS_DIR)/scan_order.tcl); then \
+	  echo "faults: the floorplan check passed a planted scan order fault" >&2; status=1; \
 	fi; \
 	if $(PYTHON) scripts/check_topmetal2.py fault $(FAULTS_DIR)/topmetal2.gds; then \
 	  echo "faults: the TopMetal2 check passed a planted fault" >&2; status=1; \

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/stitch.tcl
+source flow/early_clock.tcl
 load_stage pdn
 load_timing
 
@@ -12,9 +13,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global placement
 global_placement -timing_driven -density $place_density -random_seed 1
 
-# Stitch the scan chains by location
+# Stitch the scan chains by location, the flops that the tree clocks late first and early last
+set early_pins [expr {$input_clock_advance != 0 ? [port_register_clock_pins $quiet_inputs $input_logic_depth] : {}}]
+set late_pins [expr {$output_clock_delay != 0 ? [output_register_clock_pins $quiet_outputs] : {}}]
 set scan_chain_ports [own_scan_chains $own_chain_clocks]
-stitch_scan_chains $scan_chain_ports $scan_chain_limit $first_stage_pattern
+stitch_scan_chains $scan_chain_ports $scan_chain_limit $first_stage_pattern [clock_ranks $early_pins $late_pins]
 
 # Buffer every port, so that no port meets logic directly
 buffer_ports

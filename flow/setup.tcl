@@ -76,6 +76,9 @@ foreach view_corner $corners {
 set late_kit_banned {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1}
 set hold_cell_pattern hold*
 
+# Order of the scan flops along a chain, by where the tree clocks them
+set scan_clock_order {late normal early}
+
 # Clock edges at the register pins, at the typical corner
 set clock_slew_limit 0.150
 

@@ -72,11 +72,34 @@ proc own_scan_chains {clocks} {
   return $chains
 }
 
+# Rank of the flops clocked apart, late ones first
+# A hop from a flop clocked early to one clocked later must be padded for hold, which once took 22
+# buffers on one hop. Flops clocked late for the outputs therefore start their chains and flops
+# clocked early for the inputs end them, so every hop runs from a later clock edge to the same or an
+# earlier one. The order is the setting scan_clock_order.
+proc clock_ranks {early_pins late_pins} {
+  global scan_clock_order
+  set ranks {}
+  foreach {kind pins} [list late $late_pins early $early_pins] {
+    foreach pin $pins {
+      dict set ranks [string range $pin 0 end-4] [lsearch -exact $scan_clock_order $kind]
+    }
+  }
+  return $ranks
+}
+
+proc clock_rank {ranks inst} {
+  global scan_clock_order
+  set name [$inst getName]
+  expr {[dict exists $ranks $name] ? [dict get $ranks $name] : [lsearch -exact $scan_clock_order normal]}
+}
+
 # Stitch the scan flops of each clock into chains by location
 # Each clock's flops are cut into horizontal stripes of equal count, one for each of its chains, and
-# each chain runs west to east through its stripe. A chain never ends on the first stage of a
-# synchronizer, whose output would then reach a port unsynchronized.
-proc stitch_scan_chains {chains limit first_stage_pattern} {
+# each chain runs west to east through its stripe, late-clocked flops first and early-clocked flops
+# last. A chain never ends on the first stage of a synchronizer, whose output would then reach a port
+# unsynchronized.
+proc stitch_scan_chains {chains limit first_stage_pattern {ranks {}}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -111,12 +134,17 @@ proc stitch_scan_chains {chains limit first_stage_pattern} {
       lassign $port_pair scan_in scan_out
       set stripe [lrange $placed [expr {($index - 1) * $per_chain}] [expr {$index * $per_chain - 1}]]
       set chain [lmap entry [lsort -integer -index 1 $stripe] { lindex $entry 2 }]
+      set chain [lsort -command [list compare_ranks $ranks] $chain]
       set chain [move_first_stages $chain $first_stage_pattern]
       connect_chain $block $chain $scan_in $scan_out
       puts "scan: chain $scan_in to $scan_out on $clock, [llength $chain] flops"
     }
     unset -nocomplain i
   }
+}
+
+proc compare_ranks {ranks a b} {
+  expr {[clock_rank $ranks $a] - [clock_rank $ranks $b]}
 }
 
 # Keep synchronizer first stages off the end of a chain

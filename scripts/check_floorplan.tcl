@@ -10,6 +10,7 @@ if {[info exists ::env(CHECK_OVERRIDES)]} {
   source $::env(CHECK_OVERRIDES)
 }
 source flow/stitch.tcl
+source flow/early_clock.tcl
 source scripts/wires.tcl
 load_stage $stage
 puts "check: $level, $build/$stage.odb"
@@ -323,6 +324,12 @@ proc chain_port {net port {depth 0}} {
   }
   return 0
 }
+# Flops that the tree clocks late or early, as the stitch ranked them
+set early_pins [expr {$input_clock_advance != 0 ? [port_register_clock_pins $quiet_inputs $input_logic_depth] : {}}]
+set late_pins [expr {$output_clock_delay != 0 ? [output_register_clock_pins $quiet_outputs] : {}}]
+set ranks [clock_ranks $early_pins $late_pins]
+puts "check: [llength $late_pins] flops clocked late and [llength $early_pins] early, chained in the order $scan_clock_order"
+
 set stitched {}
 foreach chain $scan_chain_ports {
   lassign $chain scan_in scan_out clock
@@ -335,12 +342,19 @@ foreach chain $scan_chain_ports {
   set length 0
   set clocks {}
   set last ""
+  set rank -1
+  set wrong_hops {}
   while 1 {
     set next [chain_load $net SCD]
     if {$next eq "" || [dict exists $stitched [$next getName]]} break
     dict set stitched [$next getName] 1
     incr length
     dict set clocks [clock_root [$next findITerm CLK]] 1
+    set next_rank [clock_rank $ranks $next]
+    if {$next_rank < $rank} {
+      lappend wrong_hops "[$last getName] to [$next getName]"
+    }
+    set rank $next_rank
     set last $next
     set net [[$next findITerm Q] getNet]
     if {$net eq "NULL"} break
@@ -354,6 +368,9 @@ foreach chain $scan_chain_ports {
     lappend problems "ends on synchronizer stage [$last getName]"
   }
   if {$length == 0} { lappend problems "is empty" }
+  if {[llength $wrong_hops]} {
+    lappend problems "[llength $wrong_hops] hops against the order $scan_clock_order, first [lindex $wrong_hops 0]"
+  }
   if {[llength $problems]} {
     fail "chain $scan_in: [join $problems {, }]"
   } else {

@@ -70,12 +70,14 @@ def check_settings(folder):
         "cells.tcl": "set hold_cell_pattern *\n",
         "clock.tcl": "set clock_spread_limit 0.001\n",
         "floorplan.tcl": "set utilization_key no_such_key\nset utilization_limit 0.10\n",
+        "scan_order.tcl": "set scan_clock_order {early normal late}\n",
     }
     for name, text in faults.items():
         with open(os.path.join(folder, name), "w") as handle:
             handle.write("# Planted fault\n" + text)
     print(f"faults: {folder} holds settings that count every cell as a hold cell, allow 1 ps of "
-          "clock spread and 10% utilization")
+          "clock spread and 10% utilization, and "
+          "expect early-clocked scan flops at the start of each chain")
 
 
 def unknown_register(folder, reset_out):
