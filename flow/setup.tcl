@@ -125,6 +125,9 @@ proc extract_wires {spef} {
 # gates without a test enable.
 set dont_use_cells {sg13g2_buf_1 sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp
   sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
+if {[info exists level_dont_use]} {
+  lappend dont_use_cells {*}$level_dont_use
+}
 
 # Save a stage
 proc save_stage {name} {

@@ -109,7 +109,12 @@ set text [format "utilization %.1f%% of %.0f um2 (limit %.0f%%)" [expr {100 * $u
 if {$utilization > $utilization_limit && [pending_reason $utilization_key] ne ""} {
   puts "cells: open $text, listed in signoff/pending as $utilization_key"
 } else {
-  verdict [expr {$utilization <= $utilization_limit}] $text
+  set floor [expr {[info exists utilization_floor] ? $utilization_floor : 0.0}]
+  if {$floor > 0} {
+    set text [format "utilization %.1f%% of %.0f um2 (from %.0f%% to %.0f%%)" [expr {100 * $utilization}] $free_area \
+      [expr {100 * $floor}] [expr {100 * $utilization_limit}]]
+  }
+  verdict [expr {$utilization <= $utilization_limit && $utilization >= $floor}] $text
 }
 puts [format "cells: density %.1f%% of %.0f um2 of placeable rows, blocked or without rows %.0f um2" \
   [expr {100 * $cell_area / $placeable}] $placeable [expr {$core_area - $macro_area - $placeable}]]

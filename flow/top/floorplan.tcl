@@ -131,24 +131,55 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the east region for the target utilization, at the north end of the strip
-# The region counts the buffers that placement repair and the clock tree will add, since the rows
-# nearest to it are those of the channel, which must keep room for the lanes' wires.
-set cell_area [scan_cell_area]
-foreach inst [concat $input_cells $junction_cells] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area - [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+# Rows of the west strip and the channel
+# The west strip's rows stop short of the lanes by the edge halo, and the channel's rows keep clear
+# of the lanes' north and south edges, where their macros lie, by the macro halo. A channel row that
+# touched a lane's edge put its rail 0.07 um from a macro's Metal1 and its n-well within 1.8 um of
+# the macro's.
+set lane_ys [lsort -real -unique [lmap inst $lanes { ord::dbu_to_microns [lindex [$inst getLocation] 1] }]]
+set lanes_y0 [lindex $lane_ys 0]
+set channel_y0 [expr {$lanes_y0 + $lane_h}]
+set channel_y1 [lindex $lane_ys end]
+set lanes_y1 [expr {$channel_y1 + $lane_h}]
+set west_x1 [expr {floor(($west_strip - $lane_edge_halo) / $site_width + 1e-6) * $site_width}]
+set channel_rows_y0 [expr {ceil(($channel_y0 + $macro_halo_y) / $row_height - 1e-6) * $row_height}]
+set channel_rows_y1 [expr {floor(($channel_y1 - $macro_halo_y) / $row_height + 1e-6) * $row_height}]
+set channel_rows [expr {int(round(($channel_rows_y1 - $channel_rows_y0) / $row_height))}]
+set junction_x [expr {$west_strip + $lane_w + $channel / 2}]
+set junction_x0 [expr {round(($junction_x - $junction_reach) / $site_width) * $site_width}]
+set junction_x1 [expr {round(($junction_x + $junction_reach) / $site_width) * $site_width}]
+if {$channel_open_rows > $channel_rows} {
+  error "top floorplan: the channel has $channel_rows rows, fewer than the $channel_open_rows to keep open"
 }
+
+# Give the channel rows only in its middle, and across its height in the west strip and at the junction
+# The channel's repeaters and the junction's registers took 8,500 um2 of its 78,000 um2 of rows. The
+# rails of the middle rows join the straps of the west strip, the channel and the east strip into
+# one grid. Rows under a placement blockage instead left the clock tree builder a channel it could
+# not use, and it padded every branch to 7.1 to 9.9 ns of latency, which took 2,303 hold cells.
+set open_y0 [expr {$channel_rows_y0 + ($channel_rows - $channel_open_rows) / 2 * $row_height}]
+set open_y1 [expr {$open_y0 + $channel_open_rows * $row_height}]
+set west_area [expr {$west_x1 * ($lanes_y1 - $lanes_y0 - ($channel_y1 - $channel_y0))}]
+set channel_area [expr {$row_height * ($channel_open_rows * $keep_out_x + \
+  ($channel_rows - $channel_open_rows) * ($junction_x1 - $junction_x0 + $west_strip))}]
+
+# Size the east region for the target utilization, at the north end of the strip
+# The top's utilization counts every row that takes cells, west strip and channel included. The
+# region gets what the target leaves after the west strip and the channel's open rows, for the
+# top's cells with their scan flops and what placement repair and the clock tree add.
+set cell_area [scan_cell_area]
+set placeable [expr {$cell_area * (1 + $repair_allowance) / $target_utilization}]
 set region_x0 [expr {ceil(($keep_out_x + $region_margin) / $site_width) * $site_width}]
 set region_x1 [expr {floor(($die_w - $region_margin) / $site_width) * $site_width}]
 set region_y1 [expr {floor(($die_h - $region_margin) / $row_height) * $row_height}]
-set region_h [snap_up [expr {$cell_area * (1 + $repair_allowance) / $target_utilization / ($region_x1 - $region_x0)}] $row_height]
+set region_area [expr {$placeable - $west_area - $channel_area}]
+set region_h [snap_up [expr {$region_area / ($region_x1 - $region_x0)}] $row_height]
 set region_y0 [expr {$region_y1 - $region_h}]
-if {$region_y0 < $keep_out + $region_margin} {
-  error [format "top floorplan: the region of %.2f um reaches the keep-out" $region_h]
+if {$region_area <= 0 || $region_y0 < $keep_out + $region_margin} {
+  error [format "top floorplan: an east region of %.0f um2 does not fit the strip" $region_area]
 }
-puts [format "top floorplan: east cells %.0f um2 with scan flops, region %.2f x %.2f um" \
-  $cell_area [expr {$region_x1 - $region_x0}] $region_h]
+puts [format "top floorplan: %.0f um2 of cells with scan flops, %.0f um2 placeable, of which west strip %.0f, channel %.0f and east region %.2f x %.2f um" \
+  $cell_area $placeable $west_area $channel_area [expr {$region_x1 - $region_x0}] $region_h]
 
 # Rows
 # Rows lie only in the east region, the west strip and the horizontal channel. The strip holds the
@@ -170,29 +201,23 @@ proc add_rows {name x0 y0 x1 y1} {
   }
   puts [format "top floorplan: %d rows of %d sites in the %s" [expr {$last - $first}] $sites $name]
 }
-set lane_ys [lsort -real -unique [lmap inst $lanes { ord::dbu_to_microns [lindex [$inst getLocation] 1] }]]
-set lanes_y0 [lindex $lane_ys 0]
-set channel_y0 [expr {$lanes_y0 + $lane_h}]
-set channel_y1 [lindex $lane_ys end]
-set lanes_y1 [expr {$channel_y1 + $lane_h}]
 add_rows east $region_x0 $region_y0 $region_x1 $region_y1
-add_rows west_south 0 $lanes_y0 $west_strip $channel_y0
-add_rows west_north 0 $channel_y1 $west_strip $lanes_y1
+add_rows west_south 0 $lanes_y0 $west_x1 $channel_y0
+add_rows west_north 0 $channel_y1 $west_x1 $lanes_y1
+add_rows channel 0 $open_y0 $region_x1 $open_y1
+foreach {y0 y1} [list $channel_rows_y0 $open_y0 $open_y1 $channel_rows_y1] {
+  if {$y1 <= $y0} continue
+  add_rows channel_west 0 $y0 $west_strip $y1
+  add_rows channel_junction $junction_x0 $y0 $junction_x1 $y1
+}
 
-# The channel's rows run from the west edge into the east strip. Their rails are what joins the
-# straps of the west strip, the channel and the east strip into one grid, so the east strip keeps
-# them under a placement blockage.
-# The lanes' SRAM macros lie against their north and south edges, so the channel's rows keep clear
-# of those edges by the halo. A row that touched a lane's edge put its rail 0.07 um from a macro's
-# Metal1 and its n-well within 1.8 um of the macro's.
-add_rows channel 0 [expr {$channel_y0 + $macro_halo_y}] $region_x1 [expr {$channel_y1 - $macro_halo_y}]
+# Block the channel east of the keep-out's edge
 create_blockage -region [list $keep_out_x $channel_y0 $die_w $channel_y1]
 
 # Fence the input register into the west strip and the rest into the east region
 # The fences take only the synthesized cells. Buffers and clock cells that later steps add may go
 # wherever a row is free, which keeps the channel for the repeaters.
-set junction_x [expr {$west_strip + $lane_w + $channel / 2}]
-set junction_box [list [expr {$junction_x - $junction_reach}] $channel_y0 [expr {$junction_x + $junction_reach}] $channel_y1]
+set junction_box [list $junction_x0 $channel_y0 $junction_x1 $channel_y1]
 foreach {name cells box} [list west $input_cells [list 0 $lanes_y0 $west_strip $lanes_y1] \
                               junction $junction_cells $junction_box \
                               east $east_cells [list $region_x0 $region_y0 $region_x1 $region_y1]] {

@@ -12,22 +12,34 @@ set block_libs [list build/lane/lut_lane_slow.lib]
 # straps line up with both lane columns.
 set lane_master lut_lane
 set channel 36.96
-# The west strip holds one scan flop (16.8 um) a row, and at 17.28 um the die stays within 7.0 mm2.
+# The west strip holds one scan flop (16.8 um) a row beside the lane edge halo, and at 17.28 um the
+# die stays within 7.0 mm2.
 set west_strip 17.28
 set east_strip 350.0
 set keep_out 350.0
 set aspect 0.8
 set target_utilization 0.64
-# Placement repair and the clock tree added about a third to the top's synthesized cell area.
-set repair_allowance 0.35
+# Placement repair, the clock tree and hold repair took the top's cells from 135,129 um2 with scan
+# flops at the floorplan to 171,519 um2 routed in run 11 and to 167,300 um2 in run 12.
+set repair_allowance 0.25
+# Channel rows open to cells, besides those at the junction
+set channel_open_rows 2
 set region_margin 4.8
 set input_pattern u_split.*
 # Registers repeated for each lane, placed beside their lane, and how far the junction's fence
 # reaches along the channel on either side of the junction
 set lane_copy_patterns {u_broadcast.cfg_data* u_broadcast.cfg_valid* u_broadcast.cfg_start*}
 set junction_reach 150.0
-# The west strip's rows touch the lanes, whose rows they continue. The channel's rows keep clear of
-# the lanes' edges, where their macros lie.
+# The top's cells keep one site from the lanes' west edges, which is more than the kit's Metal1
+# spacing of 0.18 um between the top's rails and cells and whatever the lane draws at its edge. At
+# one site the n-wells still meet (each cell's well reaches 0.24 um past its edge), and the select
+# layers stay 0.34 um apart, over their spacing of 0.31 um. Rows that touched the lanes left 24
+# Metal1 spacing faults at their west edges, between the top's rails and the lanes' cells.
+set lane_edge_halo 0.48
+# The west strip's rows are then 16.8 um long, which takes sg13g2_sdfrbpq_1 but not the 17.28 um of
+# sg13g2_sdfrbpq_2, so repair buffers the input register's loads instead of upsizing its flops.
+set level_dont_use {sg13g2_sdfrbpq_2}
+# The channel's rows keep clear of the lanes' edges, where their macros lie.
 set macro_halo_x 0.0
 set macro_halo_y 2.4
 set pin_layer_horizontal Metal3
@@ -107,7 +119,9 @@ set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Floorplan check
-set utilization_limit 0.64
+# The top is sized to the specification's 64% and is held within two points of it.
+set utilization_limit 0.66
+set utilization_floor 0.62
 set utilization_key top_utilization
 set top_routing_layer TopMetal1
 set channel_limit 40.0
