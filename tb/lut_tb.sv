@@ -155,7 +155,7 @@ module lut_tb;
   logic [29:0] alternative_value = '0;
 
   // model: the lanes' write queues, in the order the writes were done
-  typedef enum int {ITEM_TABLE, ITEM_COMMIT} item_kind_t;
+  typedef enum int {ITEM_TABLE, ITEM_COMMIT, ITEM_REGISTER} item_kind_t;
   item_kind_t queue_kind [$];
   int queue_point [$];
   logic [29:0] queue_value [$];
@@ -200,12 +200,33 @@ module lut_tb;
     end
   endfunction
 
-  // Call only after the lanes have had time to apply every write, in blanking.
+  // A register write behind a commit waits until the commit has been taken by a frame start.
+  function automatic void apply_registers();
+    while (queue_kind.size() != 0 && queue_kind[0] == ITEM_REGISTER && !commit_armed) begin
+      shadow[queue_point[0]] = 16'(queue_value[0]);
+      void'(queue_kind.pop_front());
+      void'(queue_point.pop_front());
+      void'(queue_value.pop_front());
+      void'(queue_ready.pop_front());
+    end
+  endfunction
+
+  function automatic bit commit_pending();
+    if (commit_armed) return 1;
+    foreach (queue_kind[i]) if (queue_kind[i] == ITEM_COMMIT) return 1;
+    return 0;
+  endfunction
+
+  // Call only after the lanes have had time to apply every write, in blanking. Writes behind an
+  // armed commit stay queued until a frame start.
   function automatic void drain_model();
     while (queue_kind.size() != 0) begin
       if (queue_kind[0] == ITEM_COMMIT) begin
         queue_ready[0] = 0;
         arm_commits(0);
+      end else if (queue_kind[0] == ITEM_REGISTER) begin
+        if (commit_armed) break;
+        apply_registers();
       end else begin
         apply_table_slot();
       end
@@ -236,8 +257,15 @@ module lut_tb;
       end else if (lane_register_defined(register)) begin
         logic [15:0] value;
         value = register == REG_DITHER ? {15'd0, data[0]} : data[15:0];
-        shadow[register_slot(register)] = value;
         copy[register_slot(register)] = value;
+        if (commit_pending()) begin
+          queue_kind.push_back(ITEM_REGISTER);
+          queue_point.push_back(register_slot(register));
+          queue_value.push_back({14'd0, value});
+          queue_ready.push_back(pix_edge);
+        end else begin
+          shadow[register_slot(register)] = value;
+        end
       end
     end else if (address >= ADDR_TABLE && address < ADDR_TABLE + 16'h1000) begin
       queue_kind.push_back(ITEM_TABLE);
@@ -328,6 +356,7 @@ module lut_tb;
       if (s_axis_tvalid === 1'b1) beats_dropped++;
     end else begin
       arm_commits(pix_edge);
+      apply_registers();
       if (s_axis_tvalid !== 1'b1) begin
         if (queue_kind.size() != 0 && queue_kind[0] == ITEM_TABLE && queue_ready[0] <= pix_edge)
           apply_table_slot();
@@ -562,12 +591,14 @@ module lut_tb;
   logic history_valid [8];
   logic [31:0] history_data [8];
   bit history_handled [8];
+  bit history_dropped [8];
   int history_kind [8];
   bit history_perform [8];
   int history_header_slot [8];
   bit expect_header = 1;
   int last_header_slot = 0;
   longint ring_accept_edge = 0;
+  bit ring_aligned = 0;
   logic [31:0] answer_out_header = '0;
   logic [31:0] answer_request [$];
   logic [1:0] answer_status [$];
@@ -580,6 +611,7 @@ module lut_tb;
       history_valid[i] = 0;
       history_data[i] = '0;
       history_handled[i] = 0;
+      history_dropped[i] = 0;
       history_kind[i] = 0;
       history_perform[i] = 0;
       history_header_slot[i] = 0;
@@ -594,6 +626,7 @@ module lut_tb;
   always @(negedge rst_ring_n) begin
     for (int i = loop_base; i < 8; i++) history_handled[i] = 0;
     expect_header = 1;
+    ring_aligned = 0;
   end
 
   always @(posedge clk_ring) begin
@@ -608,6 +641,8 @@ module lut_tb;
     end else if (ring_edge >= 3) begin
       if (!history_handled[previous]) begin
         if (ring_out_valid !== 1'b0) fail($sformatf("dropped ring word forwarded: %h", ring_out_data));
+        else if (history_dropped[previous] && ring_out_data !== history_data[previous])
+          fail($sformatf("dropped ring word %h left as %h", history_data[previous], ring_out_data));
       end else if (history_kind[previous] == 1 && history_perform[previous]) begin
         logic [31:0] head;
         logic [1:0] fixed;
@@ -643,6 +678,10 @@ module lut_tb;
     history_valid[slot] = ring_in_valid;
     history_data[slot] = ring_in_data;
     history_handled[slot] = rst_ring_n === 1'b1 && ring_edge >= ring_accept_edge;
+    history_dropped[slot] = history_handled[slot] && ring_in_valid === 1'b1 && !ring_aligned;
+    if (history_dropped[slot]) history_handled[slot] = 0;
+    // Align at the first gap, which may be sampled in the last cycle of the reset.
+    if (rst_ring_n === 1'b1 && ring_edge + 1 >= ring_accept_edge && ring_in_valid !== 1'b1) ring_aligned = 1;
     history_kind[slot] = 0;
     history_perform[slot] = 0;
     if (!history_handled[slot] || ring_in_valid !== 1'b1) begin
@@ -661,6 +700,50 @@ module lut_tb;
       end
     end
   end
+
+  // next node on the ring
+  // A behavioural reader of ring_out that pairs words by the packet rule. The driver tags the words
+  // it schedules as header or data, so a data word that reaches the next node as a header is seen.
+  localparam int ROLE_HEADER = 1;
+  localparam int ROLE_DATA = 2;
+  int sent_role [longint];
+  bit next_expect_header = 1;
+  int next_burst_length = 0;
+  bit next_whole_packets = 0;
+  longint next_words = 0;
+  longint next_requests = 0;
+
+  always @(posedge clk_ring) begin
+    longint source;
+    source = ring_edge - 3;
+    if (ring_out_valid !== 1'b1) begin
+      // Only a reset may end a burst after its header.
+      if (next_whole_packets && next_burst_length % 2 == 1 && rst_ring_n === 1'b1)
+        fail($sformatf("burst of %0d words left the ring", next_burst_length));
+      next_burst_length = 0;
+      next_expect_header = 1;
+    end else begin
+      if (next_expect_header) begin
+        if (sent_role.exists(source) && sent_role[source] != ROLE_HEADER)
+          fail($sformatf("the next node takes data word %h as a header", ring_out_data));
+        if (ring_out_data[31:24] == 8'h02 && ring_out_data[23:20] == OP_WRITE && ring_out_data[19:18] == ST_REQUEST)
+          next_requests++;
+      end
+      next_expect_header = !next_expect_header;
+      next_burst_length++;
+      next_words++;
+    end
+    if (sent_role.exists(source)) sent_role.delete(source);
+  end
+
+  function automatic void schedule_word(longint edge_index, bit valid, logic [31:0] data, int role);
+    ring_schedule[edge_index] = {valid, data};
+    if (valid) sent_role[edge_index] = role;
+  endfunction
+
+  function automatic void schedule_burst(longint first_edge, logic [31:0] words [$]);
+    for (int i = loop_base; i < words.size(); i++) schedule_word(first_edge + i, 1, words[i], i % 2 ? ROLE_DATA : ROLE_HEADER);
+  endfunction
 
   // ring host
   task automatic ring_collect(output logic [1:0] status, output logic [31:0] data, output logic [31:0] request);
@@ -794,6 +877,12 @@ module lut_tb;
     end
   endtask
 
+  // Return between ring edges edge_index - 1 and edge_index.
+  task automatic wait_ring_gap(longint edge_index);
+    do @(posedge clk_ring); while (ring_edge < edge_index - 1);
+    wait_between_edges();
+  endtask
+
   task automatic power_on();
     logic [31:0] value;
     // Run the clocks with the resets high first. The lanes' reset comes from flip-flops, and a
@@ -836,10 +925,13 @@ module lut_tb;
     return 30'($urandom);
   endfunction
 
+  bit table_loaded = 0;
+
   task automatic load_table(bit random_values);
     logic [15:0] addresses [$];
     logic [31:0] values [$];
     int done;
+    table_loaded = 1;
     for (int point = loop_base; point < 4096; point++) begin
       logic [29:0] value;
       value = random_values ? random_point_value()
@@ -1258,16 +1350,15 @@ module lut_tb;
     // a write from before the reset is still in the lanes; the register write behind it was in the FIFO or lanes
     #330;
     wait_between_edges();
-    // Schedule a packet at the first and second edges after release (dropped), and one at the third.
+    // Send a word at the first edge after release (dropped), a gap at the second, and a packet at
+    // the third, which the node must perform.
     begin
       longint first;
       first = ring_edge + 1;
-      ring_schedule[first] = {1'b1, header(OP_WRITE, ADDR_SCRATCH)};
-      ring_schedule[first + 1] = {1'b1, 32'h0000_DEAD};
-      ring_schedule[first + 2] = {1'b1, header(OP_WRITE, ADDR_SCRATCH)};
-      ring_schedule[first + 3] = {1'b1, 32'h0000_BEEF};
-      @(posedge clk_ring);
-      wait_between_edges();
+      schedule_word(first, 1, 32'h0000_DEAD, ROLE_DATA);
+      schedule_word(first + 1, 0, 32'h0000_0000, 0);
+      schedule_burst(first + 2, '{header(OP_WRITE, ADDR_SCRATCH), 32'h0000_BEEF});
+      wait_ring_gap(first);
       rst_ring_n = 1'b1;
     end
     begin
@@ -1299,6 +1390,161 @@ module lut_tb;
     check(queue_kind.size() == 0, "held writes not applied at the idle slots");
     check(table_lower[point_a] == value_a && table_upper[point_c] == value_c, "model did not apply the writes");
     $display("%t reset_ring: held and later writes applied", $realtime);
+
+    // A burst that runs through the end of the reset is dropped whole.
+    wait_between_edges();
+    rst_ring_n = 1'b0;
+    #330;
+    wait_between_edges();
+    begin
+      longint first;
+      first = ring_edge + 1;
+      schedule_burst(first, '{header(OP_WRITE, ADDR_SCRATCH), 32'h0000_DEAD, header(OP_WRITE, ADDR_SCRATCH),
+                               32'h0000_BEEF});
+      wait_ring_gap(first);
+      rst_ring_n = 1'b1;
+      wait_ring_gap(first + 12);
+    end
+    check(answer_status.size() == 0, "a packet of a burst that ran through the ring reset was performed");
+    ring_read_check(ADDR_SCRATCH, 32'h0000_0000);
+    read_status(value);
+    check(value[1] == 1'b1, $sformatf("STATUS %h after the second ring reset", value));
+    ring_write(ADDR_SCRATCH, 32'h0000_F00D);
+    ring_read_check(ADDR_SCRATCH, 32'h0000_F00D);
+    $display("%t reset_ring: burst through the end of the reset dropped", $realtime);
+  endtask
+
+  // Hold rst_ring_n low over the 17 ring edges from assert_edge, so that the word sampled at
+  // assert_edge + 19 is the first one that the node may take.
+  task automatic pulse_ring_reset(longint assert_edge);
+    wait_ring_gap(assert_edge);
+    rst_ring_n = 1'b0;
+    wait_ring_gap(assert_edge + 17);
+    rst_ring_n = 1'b1;
+  endtask
+
+  function automatic void clear_answers();
+    answer_request.delete();
+    answer_status.delete();
+    answer_data.delete();
+  endfunction
+
+  // run: ring reset released at every word of a gapless burst
+  task automatic test_ring_reset_burst();
+    logic [31:0] words [$];
+    int point;
+    int false_point;
+    logic [31:0] value;
+
+    // Load a table and let a frame take the probe curve.
+    if (!table_loaded) begin
+      load_table(1);
+      write_probe_curve(1);
+      drain_writes();
+      push_frame(1, 16, 4);
+      wait_outputs();
+    end
+
+    // Each data word is itself a write request for this node, so a node that takes it as a header
+    // writes SCRATCH, GAIN_G or a table point with the next header as data.
+    point = point_index(3, 12, 7);
+    false_point = point_index(9, 5, 11);
+    words = '{header(OP_WRITE, ADDR_SCRATCH), header(OP_WRITE, ADDR_SCRATCH),
+              header(OP_WRITE, ADDR_LANE + 16'(REG_GAIN)), header(OP_WRITE, ADDR_LANE + 16'(REG_GAIN + 1)),
+              header(OP_WRITE, ADDR_TABLE + 16'(point)), header(OP_WRITE, ADDR_TABLE + 16'(false_point)),
+              header(OP_WRITE, ADDR_LANE + 16'(REG_GAIN + 2)), header(OP_WRITE, ADDR_SCRATCH)};
+    next_whole_packets = 1;
+
+    // The node leaves reset at word position of the burst: the word sampled at the third edge
+    // after release. Positions up to 0 have a gap in the last reset cycle.
+    for (int position = loop_base - 2; position <= 8; position++) begin
+      longint assert_edge;
+      longint first;
+      longint words_before;
+      bit performed;
+
+      performed = position <= 0;
+      wait_fifo_empty();
+      clear_answers();
+      wait_between_edges();
+      assert_edge = ring_edge + 4;
+      first = assert_edge + 19 - position;
+      schedule_burst(first, words);
+      words_before = next_words;
+      pulse_ring_reset(assert_edge);
+      wait_ring_gap(first + words.size() + 6);
+
+      check(next_words - words_before == (performed ? words.size() : 0),
+            $sformatf("position %0d: %0d burst words left the ring", position, next_words - words_before));
+      check(answer_status.size() == (performed ? 4 : 0),
+            $sformatf("position %0d: %0d packets of the burst performed", position, answer_status.size()));
+      clear_answers();
+      read_status(value);
+      check(value[1] == 1'b1, $sformatf("position %0d: STATUS %h without RING_RESET", position, value));
+      ring_read_check(ADDR_SCRATCH, performed ? words[1] : 32'd0);
+      ring_read_check(ADDR_LANE + 16'(REG_GAIN), performed ? {16'd0, words[3][15:0]} : 32'h0000_3C00);
+      ring_read_check(ADDR_LANE + 16'(REG_GAIN + 1), 32'h0000_3C00);
+      check_copy();
+
+      // a packet after a gap is performed
+      ring_write(ADDR_SCRATCH, 32'h5CA7_0010 + 32'(position));
+      ring_read_check(ADDR_SCRATCH, 32'h5CA7_0010 + 32'(position));
+      $display("%t ring_reset_burst: position %0d, burst %s", $realtime, position, performed ? "performed" : "dropped");
+    end
+    next_whole_packets = 0;
+
+    // table unchanged but for the intended writes
+    drain_writes();
+    for (int probe = loop_base; probe < 4096; probe += 4)
+      push_beat(1, probe == 0, 0, probe_data(probe, probe + 1, probe + 2, probe + 3));
+    push_idle(2);
+    wait_outputs();
+    $display("%t ring_reset_burst: every table point probed", $realtime);
+  endtask
+
+  // run: ring reset asserted inside a gapless burst, with a second node after the block
+  task automatic test_ring_reset_cut();
+    logic [31:0] words [$];
+    logic [31:0] to_node;
+    logic [31:0] to_next;
+
+    // Packets alternate between this node and node 2, and each data word is a write request for
+    // the other one, so a data word taken as a header by either node is a write.
+    to_node = header(OP_WRITE, ADDR_SCRATCH);
+    for (int i = loop_base; i < 18; i++) begin
+      to_next = {8'h02, OP_WRITE, ST_REQUEST, 2'b00, 16'h0100 + 16'(i)};
+      words.push_back(i % 2 ? to_next : to_node);
+      words.push_back(i % 2 ? to_node : to_next);
+    end
+
+    // The reset cuts the burst before word position, and the node leaves it 19 words later.
+    for (int position = loop_base; position < 16; position++) begin
+      longint first;
+      longint requests_before;
+      longint words_after;
+      logic [31:0] value;
+
+      wait_fifo_empty();
+      wait_between_edges();
+      first = ring_edge + 4;
+      schedule_burst(first, words);
+      requests_before = next_requests;
+      pulse_ring_reset(first + position);
+      words_after = next_words;
+      wait_ring_gap(first + words.size() + 6);
+
+      check(next_words == words_after, $sformatf("position %0d: %0d words left the ring after the reset", position,
+                                                 next_words - words_after));
+      clear_answers();
+      read_status(value);
+      check(value[1] == 1'b1, $sformatf("position %0d: STATUS %h without RING_RESET", position, value));
+      ring_read_check(ADDR_SCRATCH, 32'd0);
+      ring_write(ADDR_SCRATCH, 32'hC07_0000 + 32'(position));
+      ring_read_check(ADDR_SCRATCH, 32'hC07_0000 + 32'(position));
+      $display("%t ring_reset_cut: position %0d, %0d requests for node 2 before the reset", $realtime, position,
+               next_requests - requests_before);
+    end
+    check_copy();
   endtask
 
   // run: resets at minimum length across a write's crossing
@@ -1595,6 +1841,24 @@ module lut_tb;
     ring_write(ADDR_LANE + 16'(REG_COMMIT), 32'd0);
     check(pixel_queue.size() > 2 * 304 + READY_MARGIN + 50, "commit done too close to the frame start");
     wait_outputs();
+
+    // Register writes done after a commit and before the frame start wait for the commit, so the
+    // next frame runs without them and they take effect only at the frame after the next commit.
+    $display("%t table_load: register writes queued behind a commit", $realtime);
+    push_frame(3, 300, 4);
+    push_frame(2, 300, 4);
+    push_frame(2, 300, 4);
+    repeat (150 + loop_base) @(posedge clk_pix);
+    write_registers('{REG_GAIN + 1, REG_MATRIX + 1}, '{16'h3A00, 16'h3000}, 1);
+    write_registers('{REG_GAIN, REG_GAIN + 2, REG_CURVE + 1, REG_DITHER}, '{16'h3500, 16'h3E00, 16'h0700, 16'h0001}, 0);
+    check(queue_kind.size() >= 4 && queue_kind[queue_kind.size() - 1] == ITEM_REGISTER,
+          "register writes not queued behind the commit");
+    check(pixel_queue.size() > 4 * 304 + READY_MARGIN + 50, "writes behind the commit done too close to the frame start");
+    while (pixel_queue.size() > 3 * 304) @(posedge clk_pix);
+    check(queue_kind.size() == 0, "register writes still queued after the frame start");
+    ring_write(ADDR_LANE + 16'(REG_COMMIT), 32'd0);
+    check(pixel_queue.size() > 2 * 304 + READY_MARGIN + 50, "second commit done too close to the frame start");
+    wait_outputs();
   endtask
 
   // run: writes queued behind held table writes
@@ -1716,10 +1980,29 @@ module lut_tb;
     end
   end
 
+  // The sign-off allows twelve runs, so reset_ring also runs both burst sweeps.
   initial begin : process_reset_ring
     wait (run_ready);
     if (test_name == "reset_ring") begin
       test_reset_ring();
+      test_ring_reset_burst();
+      test_ring_reset_cut();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_ring_reset_burst
+    wait (run_ready);
+    if (test_name == "ring_reset_burst") begin
+      test_ring_reset_burst();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_ring_reset_cut
+    wait (run_ready);
+    if (test_name == "ring_reset_cut") begin
+      test_ring_reset_cut();
       run_done = 1;
     end
   end
@@ -1753,7 +2036,7 @@ module lut_tb;
     if (!(test_name == "workload" || test_name == "classes" || test_name == "cells" || test_name == "curve"
           || test_name == "matrix_low" || test_name == "matrix_high" || test_name == "ring" || test_name == "reset_pix"
           || test_name == "reset_ring" || test_name == "reset_sweep" || test_name == "table_load"
-          || test_name == "queue")) begin
+          || test_name == "queue" || test_name == "ring_reset_burst" || test_name == "ring_reset_cut")) begin
       fail({"unknown test ", test_name});
       run_done = 1;
     end
@@ -1780,7 +2063,7 @@ module lut_tb;
     wait (run_done);
     $display("%t %s: %0d beats in, %0d beats out, %0d ring words checked", $realtime, test_name,
              beats_accepted, beats_out, ring_words_checked);
-    if (beats_out == 0 && test_name != "ring") fail("no output beat seen");
+    if (beats_out == 0 && test_name != "ring" && test_name != "ring_reset_cut") fail("no output beat seen");
     finish_run();
   end
 
