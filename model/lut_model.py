@@ -7,6 +7,7 @@ COMMIT_TRAVEL = 24
 QUEUE_DEPTH = 8
 QUEUE_BUSY_LEVEL = 3
 FIFO_DEPTH = 16
+RING_RELEASE_EDGES = 2
 MAX_FP16 = 0x7BFF
 ID_VERSION = 0x01
 
@@ -534,6 +535,8 @@ class LutTop:
         self.pix_ready = True
         self.in_flight = None
         self.broadcast_left = 0
+        self.ring_release = 0
+        self.ring_aligned = True
 
     @property
     def identity(self):
@@ -592,12 +595,35 @@ class LutTop:
         return out_header, reply
 
     def ring_words(self, words):
-        """Send a burst of words with ring_in_valid held 1; returns the forwarded words."""
-        out = []
-        for header, data in split_packets(words):
-            out.extend(self.ring_packet(header, data))
-        if len(words) % 2:
-            out.append(words[-1])
+        """Send a burst of words with ring_in_valid held 1 on an idle ring; returns the forwarded words."""
+        idle = [None] * (self.ring_release + 1)
+        return self.ring_edges(idle + list(words) + [None])[len(idle):-1]
+
+    def ring_edges(self, words):
+        """Words sampled at successive clk_ring edges, None where ring_in_valid is 0.
+
+        Returns, for each edge, the word that leaves the node (without the 3-cycle delay), or None
+        where ring_out_valid is 0.
+        """
+        out = [None] * len(words)
+        burst = []
+        for edge, word in enumerate(list(words) + [None]):
+            in_reset = self.ring_release > 0
+            if in_reset:
+                self.ring_release -= 1
+            if word is not None and not in_reset and self.ring_aligned:
+                burst.append(edge)
+                continue
+            # Perform the burst that this edge ends
+            for first in range(0, len(burst) - 1, 2):
+                header, data = burst[first], burst[first + 1]
+                out[header], out[data] = self.ring_packet(words[header], words[data])
+            if len(burst) % 2:
+                out[burst[-1]] = words[burst[-1]]
+            burst = []
+            # The gap can be sampled in the last cycle of the reset.
+            if word is None and self.ring_release == 0:
+                self.ring_aligned = True
         return out
 
     def broadcast(self):
@@ -646,10 +672,13 @@ class LutTop:
         self.pix_reset_flag = True
 
     def ring_reset(self):
+        """Reset of the ring domain alone. ring_edges then starts at the first edge after release."""
         self.fifo.clear()
         self.copy = reset_registers()
         self.scratch = 0
         self.ring_reset_flag = True
+        self.ring_release = RING_RELEASE_EDGES
+        self.ring_aligned = False
 
 
 def run_stream(top, cycles):

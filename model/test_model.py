@@ -467,6 +467,53 @@ def resets():
 
 
 @check
+def ring_reset_in_burst():
+    # Data words that are write requests for this node, so a misaligned node writes
+    point = model.RING_TABLE_BASE + model.point_address(3, 12, 7)
+    false_point = model.RING_TABLE_BASE + model.point_address(9, 5, 11)
+    request = lambda address: model.encode_header(0x01, model.OP_WRITE, model.STATUS_REQUEST, address)
+    burst = [request(model.RING_SCRATCH), request(model.RING_SCRATCH),
+             request(model.RING_LANE_BASE), request(model.RING_LANE_BASE + 1),
+             request(point), request(false_point),
+             request(model.RING_LANE_BASE + 2), request(model.RING_SCRATCH)]
+    after = model.write_packet(model.RING_SCRATCH, 0x600D)
+
+    # The node leaves reset at burst word position, the third edge after release.
+    for position in range(-2, len(burst) + 1):
+        top = model.LutTop()
+        top.ring_reset()
+        start = max(0, 2 - position)
+        sent = top.ring_edges([None] * start + burst[max(0, position - 2):] + [None])[start:-1]
+        if position <= 0:
+            expect([model.decode_header(word).status for word in sent[0::2]], [1] * 4,
+                   "position %d: burst after a gap in the last reset cycle" % position)
+            expect((top.scratch, top.copy[0x000], top.copy[0x001], len(top.fifo)), (burst[1], 0x1001, 0x3C00, 3),
+                   "position %d: writes of the burst" % position)
+        else:
+            expect(sent, [None] * len(sent), "position %d: words of the interrupted burst" % position)
+            expect((top.copy[0x000], top.copy[0x001], len(top.fifo)), (0x3C00, 0x3C00, 0),
+                   "position %d: copy and FIFO" % position)
+        out = top.ring_edges(after + [None])
+        expect(model.decode_header(out[0]).status, 1, "position %d: packet after the gap" % position)
+        expect(top.scratch, 0x600D, "position %d: SCRATCH" % position)
+
+    # Words at the first two edges after release are not taken, even after a gap.
+    top = model.LutTop()
+    top.ring_reset()
+    expect(top.ring_edges([None] + after + [None]), [None] * 4, "packet at the second edge after release")
+    top.ring_reset()
+    out = top.ring_edges([0xDEAD, None] + after + [None])
+    expect((model.decode_header(out[2]).status, top.scratch), (1, 0x600D), "packet at the third edge after a gap")
+
+    # What leaves the node is whole packets, each burst starting with a header.
+    top = model.LutTop()
+    top.ring_reset()
+    out = top.ring_edges(burst[3:] + [None] + burst + [None])
+    expect(out[:5], [None] * 5, "burst through the end of the reset")
+    expect([model.decode_header(word).status for word in out[6:14:2]], [1] * 4, "burst after the gap")
+
+
+@check
 def top_end_to_end():
     top = model.LutTop()
     words = model.register_packet(model.DITHER, 0) + model.register_packet(model.COMMIT, 0)
