@@ -403,7 +403,7 @@ The ring is a 32-bit daisy chain in the ``clk_ring`` domain. The block is one no
 Packets
 ~~~~~~~
 
-A packet is two consecutive valid words: a header and a data word. The first valid word after a cycle with ``ring_in_valid`` 0, or after reset, is a header, and words then alternate between header and data for as long as ``ring_in_valid`` stays 1. A header whose data word does not follow is forwarded and not performed. Packets can follow each other without gaps, one every two cycles (40 ns).
+A packet is two consecutive valid words: a header and a data word. The first valid word after a cycle with ``ring_in_valid`` 0 is a header, and words then alternate between header and data for as long as ``ring_in_valid`` stays 1. A header whose data word does not follow is forwarded and not performed. Packets can follow each other without gaps, one every two cycles (40 ns). A run of valid words between two gaps is a burst, and the host starts every burst with a header.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -430,7 +430,11 @@ A packet is two consecutive valid words: a header and a data word. The first val
 Node behaviour
 ~~~~~~~~~~~~~~
 
-Every word, valid or not, appears on ``ring_out_valid`` and ``ring_out_data`` exactly 3 ``clk_ring`` cycles after it is sampled on ``ring_in_*``. The node performs a packet whose NODE equals its number, whose OP is 1 or 2 and whose STATUS is 0. It then sets STATUS to 1 (done) or 2 (refused) in the forwarded header and, for a read that is done, replaces the data word with the value read. A refused read keeps its data word. All other words are forwarded unchanged, so a packet that has been performed is never performed again.
+Every word sampled while the node is out of reset, valid or not, appears on ``ring_out_valid`` and ``ring_out_data`` exactly 3 ``clk_ring`` cycles after it is sampled on ``ring_in_*``. The node performs a packet whose NODE equals its number, whose OP is 1 or 2 and whose STATUS is 0. It then sets STATUS to 1 (done) or 2 (refused) in the forwarded header and, for a read that is done, replaces the data word with the value read. A refused read keeps its data word. All other words are forwarded unchanged, so a packet that has been performed is never performed again.
+
+A node that leaves reset cannot tell a header from a data word, because the host may be in the middle of a burst. After a reset of the ring domain, the node therefore takes a valid word only if it has sampled ``ring_in_valid`` at 0 at an earlier ``clk_ring`` edge and has taken every valid word since. The edge that shows the gap may be the last edge of the reset, which is the second rising edge after ``rst_ring_n`` rises (see Ring reset). A valid word that is not taken is neither performed nor forwarded. It leaves with ``ring_out_valid`` 0, and its bits still appear on ``ring_out_data``. A burst that is still running when the node leaves reset is thus dropped whole, the nodes after this one see a gap in its place and stay aligned, and the node takes part again from the first word after the next gap, which is a header. The host learns of the loss because the dropped packets never return and RING_RESET is set in STATUS, and it sends them again.
+
+As an example, the host streams packets back to back and ``rst_ring_n`` rises so that the second edge after release samples the header H1 of a packet and the third edge samples its data word D1. The node does not take D1, although it is the first word that it could take, because H1 was valid. If D1 were taken as a header, its bits 31:24 could equal NODE and give a false write, and every later packet of the burst would be misread. D1 and the rest of the burst leave with ``ring_out_valid`` 0. Had ``ring_in_valid`` been 0 at the second edge and H1 been sampled at the third, the packet would have been performed.
 
 Address map
 ~~~~~~~~~~~
@@ -549,9 +553,9 @@ The first beat that is processed after a pixel reset is the one sampled at the t
 Ring reset
 ~~~~~~~~~~
 
-While ``rst_ring_n`` is low, ``ring_out_valid`` and ``ring_out_data`` are 0 and ring words are dropped, not forwarded. The copy of the lane registers and SCRATCH return to their reset values, RING_RESET is set, and the FIFO is emptied. The lanes keep their registers, their table and their queues, and video continues without a break. Writes in the FIFO are lost. The host sees RING_RESET and rewrites the lane registers so that the copy and the lanes agree again.
+While ``rst_ring_n`` is low, ``ring_out_valid`` and ``ring_out_data`` are 0 and ring words are dropped, not forwarded. A packet that the reset cuts is lost, and the nodes after this one see its header alone, which they forward without performing it. The copy of the lane registers and SCRATCH return to their reset values, RING_RESET is set, and the FIFO is emptied. The lanes keep their registers, their table and their queues, and video continues without a break. Writes in the FIFO are lost. The host sees RING_RESET and rewrites the lane registers so that the copy and the lanes agree again.
 
-The first ring word that is handled after a ring reset is the one sampled at the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises.
+Words sampled at the first and second rising edges of ``clk_ring`` after ``rst_ring_n`` rises are dropped. From the third edge on, the node takes words as Node behaviour describes, so the earliest packet that is performed has its header at the third edge and ``ring_in_valid`` 0 at the second. A host that keeps the ring idle until the release and sends its first packet at the third edge or later never loses it.
 
 The FIFO under reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -595,3 +599,5 @@ Outcomes where requests meet
      - Lost. PIX_RESET is set
    * - A ring reset during a table write that is waiting for an idle slot
      - The lanes keep that write and apply it. The writes still in the FIFO are lost
+   * - A ring reset that ends inside a burst
+     - The rest of the burst is dropped and not forwarded, as Node behaviour describes. RING_RESET is set, and the host sends the lost packets again
