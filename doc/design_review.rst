@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began, by engineers who had no part in it and worked from the requirements and the plan alone. Each fault below was shown with a concrete failing case. The plan was changed as the table says, and no requirement was eased. A second reading of the plan later added three cases (R2-1 to R2-3), and the first placement added one (P-1). The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the flow step that covers each case.
+The plan was reviewed before design work began, by engineers who had no part in it and worked from the requirements and the plan alone. Each fault below was shown with a concrete failing case. The plan was changed as the table says, and no requirement was eased. A second reading of the plan later added six cases (R2-1 to R2-6), and the first placement added one (P-1). The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the flow step that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,21 @@ The plan was reviewed before design work began, by engineers who had no part in 
      - high
      - The running domain learns of the other's reset through a synchronizer and stops first. Both pointers are then cleared synchronously, each in its own clock, within the 320 ns minimum reset.
      - ``reset_sweep``
+   * - R2-4
+     - Only ``rst_ring_n`` is asserted while the host streams packets back to back, and it is released between a header and its data word. The node takes the data word as a header. A data word 0x0110_0002 becomes a write of SCRATCH with the next header as data, and every later packet of the burst is paired wrongly. A node whose reset cuts a packet hands the same misaligned burst to the nodes after it.
+     - high
+     - After a ring reset the node takes a valid word only after a gap, which may be sampled at the last edge of the reset. A burst that runs through the release is dropped whole and leaves with ``ring_out_valid`` 0, so the nodes after it see a gap. The host finds the packets missing and RING_RESET set, and sends them again. The ring node's RTL drops words until a gap, but does not yet count a gap at the last edge of the reset.
+     - ``reset_ring``, which also runs ``ring_reset_burst`` (release at 11 word positions of a gapless four-packet burst whose data words are write requests) and ``ring_reset_cut`` (reset asserted at 16 positions of an 18-packet burst, with a second node modelled after the block); the model's self-test. The run fails on the present RTL at the gap in the last reset edge
+   * - R2-5
+     - The stream and ring inputs have a minimum input delay of 0 ns. A register loaded straight from ``s_axis_tdata`` and clocked at the mean arrival of the tree misses hold at the fast corner by the clock's insertion delay, and padding all 228 stream and ring input bits with delay cells goes against DR-8.
+     - medium
+     - The clock tree clocks the registers that an input loads directly 0.6 ns ahead of the others, with no gate in between (``input_clock_advance`` in the top's flow settings). Sign-off takes these registers as an offset group of its timing with a written reason.
+     - Sign-off's hold timing at the fast corner in func with the port budgets, passed in run 9 (+0.016 ns worst hold). That layout predates the ring node's gap rule, which puts a gate between ``ring_in_valid`` and its registers
+   * - R2-6
+     - The host sends COMMIT and then, before the next frame start, a register write meant for a later frame. If the write reaches the shadow registers before the frame start copies them, the next frame already runs with it, one frame early.
+     - medium
+     - From the cycle a commit is armed until the frame's first pixel has passed every pipeline stage, register writes wait at the head of each lane's queue, and the writes behind them wait too. A write after a COMMIT therefore joins only the set of the next COMMIT.
+     - ``table_load``: four register writes done after a COMMIT and at least 150 cycles before the frame start, then that frame and the frame after a second COMMIT, checked by pixel output
    * - P-1
      - The top's ring domain holds the FIFO storage, the copy of the lane registers and the ring node, 1,328 flip-flops at the first placement, so one ring chain exceeds the limit of 1,000 flip-flops.
      - medium
