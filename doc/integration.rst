@@ -141,12 +141,12 @@ The block is one node on your control ring. Each request returns in its header a
 
 #. After power-up, hold both resets for their minimum length with both clocks running.
 #. Read STATUS. Wait until PIX_READY is 1. The read also clears PIX_RESET and RING_RESET, which are set after the first reset.
-#. Write the lane registers (white balance, matrix, curve, dither) at 0x1000 + A, then write COMMIT (0x10FF). The new settings take effect at the next frame start.
+#. Write the lane registers (white balance, matrix, curve, dither) at 0x1000 + A, then write COMMIT (0x10FF). The new settings take effect at the next frame start. Register writes sent after the COMMIT wait for that frame start and take effect only with the next COMMIT.
 #. Load the look-up table at 0x2000 + {r, g, b}. Its contents are unknown after power-up.
 
 The table can only be written in cycles without pixels, so load or change it during vertical blanking. A full table loads well within the blanking of a UHD 50p frame (see *Lukmanier-LUT interface*, section Writing points). During continuous video a table write waits for the next idle cycle and holds the writes behind it. The ring then refuses writes once the FIFO is full.
 
-Read STATUS after any reset of your chip and from time to time during operation. If PIX_RESET is set, the lanes have returned to their default registers and writes in flight were lost. Rewrite the lane registers and COMMIT, and rewrite the table if a load was in progress. If RING_RESET is set, the lanes kept their settings but the readable copy was reset and writes in the FIFO were lost. Rewrite the lane registers and any table points sent since the last STATUS read.
+Read STATUS after any reset of your chip and from time to time during operation. If PIX_RESET is set, the lanes have returned to their default registers and writes in flight were lost. Rewrite the lane registers and COMMIT, and rewrite the table if a load was in progress. If RING_RESET is set, the lanes kept their settings but the readable copy was reset and writes in the FIFO were lost. Rewrite the lane registers and any table points sent since the last STATUS read. A packet that was on its way in during the reset, and every packet of a burst that was still running when the block left reset, is dropped and never returns. Send such packets again after a cycle with ``ring_in_valid`` 0 (see *Lukmanier-LUT interface*, section Node behaviour).
 
 Scan
 ----
