@@ -86,7 +86,7 @@ The plan was reviewed before design work began, by engineers who had no part in 
      - Only ``rst_ring_n`` is asserted while the host streams packets back to back, and it is released between a header and its data word. The node takes the data word as a header. A data word 0x0110_0002 becomes a write of SCRATCH with the next header as data, and every later packet of the burst is paired wrongly. A node whose reset cuts a packet hands the same misaligned burst to the nodes after it.
      - high
      - After a ring reset the node takes a valid word only after a gap, which may be sampled at the last edge of the reset. A burst that runs through the release is dropped whole and leaves with ``ring_out_valid`` 0, so the nodes after it see a gap. The host finds the packets missing and RING_RESET set, and sends them again. The ring node's RTL drops words until a gap, but does not yet count a gap at the last edge of the reset.
-     - ``reset_ring``, which also runs ``ring_reset_burst`` (release at 11 word positions of a gapless four-packet burst whose data words are write requests) and ``ring_reset_cut`` (reset asserted at 16 positions of an 18-packet burst, with a second node modelled after the block); the model's self-test. The run fails on the present RTL at the gap in the last reset edge
+     - ``reset_ring``, which also runs ``ring_reset_burst`` (release at 11 word positions of a gapless four-packet burst whose data words are write requests) and ``ring_reset_cut`` (reset asserted at 16 positions of an 18-packet burst, with a second node modelled after the block); the model's self-test. ``reset_ring`` used to expect a packet at the third edge after release inside a gapless burst to be performed. The rule drops that burst, so the packet now follows a gap at the second edge, and the gapless burst is expected to be dropped. The run fails on the present RTL at the gap in the last reset edge
    * - R2-5
      - The stream and ring inputs have a minimum input delay of 0 ns. A register loaded straight from ``s_axis_tdata`` and clocked at the mean arrival of the tree misses hold at the fast corner by the clock's insertion delay, and padding all 228 stream and ring input bits with delay cells goes against DR-8.
      - medium
