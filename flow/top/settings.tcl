@@ -20,8 +20,10 @@ set keep_out 350.0
 set aspect 0.8
 set target_utilization 0.64
 # Placement repair, the clock tree and hold repair took the top's cells from 135,129 um2 with scan
-# flops at the floorplan to 171,519 um2 routed in run 11 and to 167,300 um2 in run 12.
-set repair_allowance 0.25
+# flops at the floorplan to 171,519 um2 routed in run 11 and to 167,300 um2 in run 12. At 0.25
+# (run 14) the tree let the lanes lead the top's registers by 0.3 ns more, and hold repair at the
+# merge registers took 1,348 hold cells.
+set repair_allowance 0.27
 # Channel rows open to cells, besides those at the junction
 set channel_open_rows 2
 set region_margin 4.8
