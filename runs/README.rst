@@ -156,5 +156,75 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - 0
      - 165,776
      - `Top DRC at the lanes' edges and the lanes' pins <top_drc.rst>`_
+   * - 10
+     - lane
+     - routed, GDS
+     - +0.806
+     - 0
+     - +0.027
+     - 1 gcell edge over by one track
+     - 0
+     - 586,111
+     - `Top closure <top_closure.rst>`_
+   * - 10
+     - top
+     - routed, GDS
+     - not measured
+     - not read
+     - 2,303 hold cells
+     - not read
+     - 0
+     - 197,193
+     - `Top closure <top_closure.rst>`_
+   * - 11
+     - top
+     - routed, GDS
+     - +2.321
+     - 0
+     - +0.025
+     - not read
+     - 0
+     - 171,519
+     - `Top closure <top_closure.rst>`_
+   * - 12
+     - top
+     - routed, GDS, sign-off timing passed
+     - +1.464
+     - 0
+     - +0.039
+     - 8 gcells over by one track
+     - 0
+     - 167,300
+     - `Top closure <top_closure.rst>`_
+   * - 14
+     - top
+     - routed, GDS
+     - +2.111
+     - 0
+     - +0.002 (1,348 hold cells)
+     - not read
+     - 0
+     - 181,357
+     - `Top closure <top_closure.rst>`_
+   * - 15
+     - lane
+     - routed, GDS (floorplan attempt)
+     - +0.905
+     - 0
+     - +0.034
+     - not read
+     - 0
+     - 588,903
+     - `Lane utilization, floorplan attempt <lane_floorplan.rst>`_
+   * - 15
+     - top
+     - routed, GDS (floorplan attempt)
+     - +2.123
+     - 0
+     - +0.013 (844 hold cells)
+     - not read
+     - 132 outside the die
+     - 176,222
+     - `Lane utilization, floorplan attempt <lane_floorplan.rst>`_
 
-Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit. In run 4 the flow reads the SDC again after each wire estimate, and the top ends with 166 hold cells (0.92%). Run 8 was reverted because sign-off's routing check times out on its abstract. Run 9 keeps the lane's drawn shapes only near its pins and merged shapes elsewhere; the repository builds run 9.
+Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit. In run 4 the flow reads the SDC again after each wire estimate, and the top ends with 166 hold cells (0.92%). Run 8 was reverted because sign-off's routing check times out on its abstract. Run 9 keeps the lane's drawn shapes only near its pins and merged shapes elsewhere. Runs 10 to 14 change the scan order, the top's rows at the lanes' edges and in the channel, and the size of its region; the repository builds run 12, whose slack figures for the lane are from the flow and for the top from sign-off's timing check (the lane's sign-off setup and hold are +1.050 and +0.031 ns). Run 15 is the floorplan attempt at the lane's utilization and was not adopted.
