@@ -26,6 +26,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep the units apart for the unit table
+# Only the unit table's own build sets KEEP_UNITS. Logic is optimized across the borders of the
+# units with registers and then grouped into them, so that the units add up to nearly the flat
+# build. Units without registers would vanish that way and are kept by name, with their borders.
+if {[info exists ::env(KEEP_UNITS)]} {
+  set_keep_hierarchy -all -across
+  set_keep_hierarchy $::env(KEEP_UNITS)
+}
+
 # Read the design
 set blackboxes [expr {[info exists ::env(BLACKBOXES)] ? $::env(BLACKBOXES) : ""}]
 foreach module $blackboxes {
