@@ -32,7 +32,7 @@ REPAIR_CORNERS := STAGE_CORNERS="slow fast"
 
 stage = flow/run_stage.sh $(1)/$(2).stamp $(1)/$(2).log
 
-.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-route lane-final lane-views
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-route lane-final lane-views lane-units lane-growth
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-final top-views
 .PHONY: lane-abstract views flow-check flow-own-checks own-checks own-checks-faults pin-contact pictures flow-early flow-slack flow-ci flow-clean
 
@@ -81,6 +81,23 @@ lane-views: lane-final
 	done
 
 lane-abstract: lane-views
+
+# Lane area by unit, from a build with its units kept, against the flat build
+# The units without registers are named, since they would be merged into their neighbours.
+UNITS_DIR := build/lane_units
+LANE_UNITS := lut_index lut_bank_address lut_corner_steer
+AREA_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+
+lane-units: lane-synth
+	@$(call stage,$(UNITS_DIR),synth) "$(LANE_RTL) $(SYNTH_SCRIPT) constraints/lane_func.sdc" "$(UNITS_DIR)/synth.v" \
+	  env KEEP_UNITS="$(LANE_UNITS)" $(call synthesize,$(UNITS_DIR),lut_lane,$(LANE_RTL),constraints/lane_func.sdc,$(LANE_MACRO_LIBS),,$(LANE_CPUS))
+	@$(PYTHON) scripts/area_tables.py units --units $(UNITS_DIR)/synth.v --flat $(LANE_DIR)/synth.v --lef $(AREA_LEFS)
+
+# Lane area added from synthesis to routing
+lane-growth: lane-final
+	@$(PYTHON) scripts/area_tables.py growth --synth $(LANE_DIR)/synth.v --routed $(LANE_DIR)/final.def --lef $(AREA_LEFS)
 
 # Top, with the routed lane's views
 top-synth: lane-views
