@@ -226,5 +226,15 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - 132 outside the die
      - 176,222
      - `Lane utilization, floorplan attempt <lane_floorplan.rst>`_
+   * - 16
+     - lane
+     - routed, GDS (implementation attempt, not adopted)
+     - +0.631
+     - 0
+     - +0.042
+     - 6 gcell edges over the reduced capacity, by 7 tracks in all
+     - 0
+     - 578,380 (80.6%)
+     - `Lane area and the implementation attempt <lane_area.rst>`_
 
-Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit. In run 4 the flow reads the SDC again after each wire estimate, and the top ends with 166 hold cells (0.92%). Run 8 was reverted because sign-off's routing check times out on its abstract. Run 9 keeps the lane's drawn shapes only near its pins and merged shapes elsewhere. Runs 10 to 14 change the scan order, the top's rows at the lanes' edges and in the channel, and the size of its region; the repository builds run 12, whose slack figures for the lane are from the flow and for the top from sign-off's timing check (the lane's sign-off setup and hold are +1.050 and +0.031 ns). Run 15 is the floorplan attempt at the lane's utilization and was not adopted.
+Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit. In run 4 the flow reads the SDC again after each wire estimate, and the top ends with 166 hold cells (0.92%). Run 8 was reverted because sign-off's routing check times out on its abstract. Run 9 keeps the lane's drawn shapes only near its pins and merged shapes elsewhere. Runs 10 to 14 change the scan order, the top's rows at the lanes' edges and in the channel, and the size of its region; the repository builds run 12, whose slack figures for the lane are from the flow and for the top from sign-off's timing check (the lane's sign-off setup and hold are +1.050 and +0.031 ns). Run 15 is the floorplan attempt at the lane's utilization and run 16 the implementation attempt, with the RTL and synthesis of run 6; neither was adopted.
