@@ -34,7 +34,7 @@ stage = flow/run_stage.sh $(1)/$(2).stamp $(1)/$(2).log
 
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-route lane-final lane-views lane-units lane-growth
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-final top-views
-.PHONY: lane-abstract views flow-check flow-own-checks own-checks own-checks-faults pin-contact pictures flow-early flow-slack flow-ci flow-clean
+.PHONY: lane-abstract flow-check flow-own-checks own-checks own-checks-faults pin-contact pictures flow-early flow-slack flow-ci flow-clean
 
 # Lane
 lane-synth:
@@ -144,15 +144,6 @@ top-views: top-final
 	  $(call stage,$(TOP_DIR),views_$$corner) "$(TOP_DIR)/final.odb $(LANE_VIEWS) $(TOP_SETTINGS) flow/abstract.tcl flow/abstract_lef.py constraints/top_func.sdc" \
 	    "$(TOP_DIR)/lut_top_$$corner.lib" $(call layout,top,$(TOP_DIR),$(TOP_CPUS),flow/abstract.tcl,VIEW_CORNER=$$corner) || exit 1; \
 	done
-
-# Deliverables of each level: GDS, LEF, Liberty per corner, netlist, SPEF and SDC by mode
-views: lane-views top-views
-	@mkdir -p $(VIEWS_DIR)/lane $(VIEWS_DIR)/top
-	cp $(LANE_DIR)/final.gds $(LANE_DIR)/final.v $(LANE_DIR)/final.spef $(LANE_VIEWS) $(VIEWS_DIR)/lane/
-	cp constraints/lane_func.sdc constraints/lane_shift.sdc $(VIEWS_DIR)/lane/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_VIEWS) $(VIEWS_DIR)/top/
-	cp constraints/top_func.sdc constraints/top_shift.sdc $(VIEWS_DIR)/top/
-	@echo "views: written to $(VIEWS_DIR)"
 
 # Floorplan and scan check of both placed levels
 flow-check: lane-place top-place
