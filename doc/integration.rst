@@ -6,41 +6,130 @@ Lukmanier-LUT is delivered to the chip as one hard block, ``lut_top``, with its 
 Views
 -----
 
-The build delivers the views of the frozen design. The ECO that takes the late kit update is not in the build yet. It will deliver the same set of views, with the same outline and pin positions.
+The block is delivered in two versions. The frozen version is the layout that the flow built from the frozen RTL. The ECO version is that layout taken onto the late kit update by an engineering change order, which changes only the cells and wires that the update needs and keeps the outline, the macros and the pins. Both versions come with the same views at both levels, ``lut_top`` and ``lut_lane``. You integrate ``lut_top``. The lane's views are for timing the block flat with its lanes.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 54 30
-
-   * - View
-     - Contents
-     - Files
-   * - GDS
-     - Full layout of ``lut_top``, with the lanes and the memories merged
-     - one
-   * - LEF abstract
-     - Outline, pins with their layers and positions, obstructions (the drawn shapes within 10 um of each signal pin, merged shapes elsewhere), TopMetal1 supply pins
-     - one
-   * - Liberty
-     - Timing model at the block's pins, with the block's clock tree included
-     - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-   * - Netlist
-     - Gate-level Verilog with the scan chains stitched, ``lut_lane`` kept as a module
-     - one
-   * - SPEF
-     - Extracted parasitics of each level, at the extraction rules' nominal values
-     - one per level
-   * - SDC
-     - Constraints of the block
-     - ``func`` and ``shift``
-
-You build them from a clean checkout with the installed tools and PDK:
+You build the views with:
 
 .. code-block:: sh
 
    make views
 
-The target builds the layouts that it needs first, so the first call takes as long as the whole flow. The views are written into the build area, which is not part of the repository.
+The target reads the routed layouts in the build area and rebuilds none of them. The frozen layouts are taken from ``build/lane`` and ``build/top``, and the ECO's from ``build/lane_eco`` and ``build/top_eco`` with its derived kit in ``build/kit_eco``. The make variables ``FROZEN_LANE``, ``FROZEN_TOP``, ``ECO_LANE``, ``ECO_TOP`` and ``ECO_KIT`` point to other folders. ``VIEWS_CPUS`` and ``FLOW_THREADS`` set the cores and threads of the layout sessions. On two cores the whole target took about six minutes, most of it for the top's LEF. The views are written to ``build/views/VERSION/LEVEL/``, with VERSION ``frozen`` or ``eco`` and LEVEL ``lane`` or ``top``, and each file is named after its design (``lut_top`` or ``lut_lane``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - View
+     - Files
+     - Contents and origin
+   * - GDS
+     - ``lut_top.gds``
+     - Full layout, with the cells, the memories and (at the top) the lanes merged. Copied from the routed layout.
+   * - LEF abstract
+     - ``lut_top.lef``
+     - Outline, pins with their layers and positions, obstructions (the drawn shapes within 10 um of each signal pin, merged shapes elsewhere) and the TopMetal1 supply pins. The lane's is the one its views stage wrote. The top's is written the same way from the routed top, in the slow corner's session.
+   * - Liberty
+     - ``lut_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing model at the block's pins with the block's clock tree included, at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C. Each corner is written in a session of its own from the functional SDC without its ``set_driving_cell`` lines, on the nominal extraction.
+   * - Netlist
+     - ``lut_top.v``
+     - Gate-level Verilog with the scan chains stitched, ``lut_lane`` kept as a module in the top. Copied from the routed layout.
+   * - SPEF
+     - ``lut_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Extracted parasitics. The kit's extraction rules have a single corner, so the nominal extraction is written once and each corner's file scales its capacitance unit, by 1.12 (slow), 1.0 (typical) and 0.88 (fast). The frozen version is extracted from the routed database in a step of the views target, and the ECO's files are the ones its run wrote in the same way with the derived kit's rules.
+   * - SDC
+     - ``lut_top_func.sdc``, ``lut_top_shift.sdc``
+     - Constraints of each mode, self-contained (see below). Each mode also has one file per corner, such as ``lut_top_func_fast.sdc``.
+   * - Pin order
+     - ``lut_top_pins.csv``
+     - Every signal pin with its edge, its place in the order along that edge, its direction, its layer, its position along the edge and the centre of its shape, in um from the block's origin. The west and east edges are listed from south to north, the north and south edges from west to east. The supply pins are straps over the whole block and are not listed. Read from the routed database.
+
+Hand-off SDCs
+~~~~~~~~~~~~~
+
+The flow's SDCs count the port budgets from the register nearest the mean clock arrival, and they find that register through a helper of the sign-off environment. The hand-off SDCs source no file. Each port delay in them is a number from the clock at the port: the budget plus or minus the clock arrival at that register, measured on the routed layout with its SPEF. The clocks, uncertainties, derates, case analysis, exceptions, drivers and loads are those of the flow's SDC, line for line.
+
+- An input delay is the budget plus the clock's arrival at the reference register, the late arrival for ``-max`` and the early one for ``-min``.
+- An output delay is the budget less the capture clock's arrival at the reference register, less the clock pessimism that the timer removes between that register and the launching one. Where that removal differs between ports of one line, the ports are split over several lines.
+
+Clock latency changes with the corner, so a delay taken at one corner holds exactly at that corner only. In ``lut_top_func.sdc`` and ``lut_top_shift.sdc`` the ``-max`` delays are taken at the slow corner and the ``-min`` delays at the fast corner, where setup and hold are signed off. At the other corners these files are off by the difference in latency, by up to 2.8 ns at a port of the frozen top. Read at the slow corner, they give the frozen top a worst hold slack of -1.96 ns at its ports, which the layout does not have. If you time several corners, read each corner's own file (``lut_top_func_slow.sdc`` and so on), whose delays are all taken at that corner. The header of every file names the layout and the corners that its numbers come from.
+
+The top's functional port delays of the two versions are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget, max / min (ns)
+     - Frozen, max / min (ns)
+     - ECO, max / min (ns)
+   * - ``s_axis_*``
+     - 4.2 / 0
+     - 8.883 / 1.702
+     - 8.136 / 1.389
+   * - ``m_axis_*``
+     - 5.0 / 0
+     - 0.392 / -1.732 (``tdata``), -1.716 (others)
+     - 1.134 / -1.539
+   * - ``ring_in_*``
+     - 8.0 / 0
+     - 10.752 / 1.050
+     - 11.333 / 1.214
+   * - ``ring_out_*``
+     - 8.0 / 0
+     - 5.359 / -1.097
+     - 4.798 / -1.225
+
+The views target reads each hand-off SDC back into the router with its layout and that corner's SPEF, and compares the worst setup and hold slack, and those of each port's worst path, with what the flow's SDC gives. A difference of more than 5 ps fails the target. The mode files are judged on setup at the slow corner and hold at the fast corner, and each corner's file on both at its own corner. The results are in the run record *Hand-off views*.
+
+Frozen and ECO versions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO version is built on a kit derived from the PDK for the late kit update. The ECO figures below come from a development run of the ECO, whose layouts were built from another build of the frozen design than the frozen views beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Frozen
+     - ECO
+   * - Cell views
+     - The PDK's LEF and Liberty
+     - The same, without the four cells that the update bans (``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1``)
+   * - Wire capacitance
+     - The platform's extraction rules and wire values
+     - 10% more capacitance in the extraction rules and wire values
+   * - Banned cells in the layout
+     - None
+     - None, so none had to be replaced
+   * - Cells changed (development run)
+     -
+     - Lane: 8 buffers added (7 ``sg13g2_buf_2``, 1 ``sg13g2_buf_4``) and 9 cells resized, 33 nets touched. Top: 13 buffers added (12 ``sg13g2_buf_2``, 1 ``sg13g2_buf_16``) and 4 cells resized, 33 nets touched
+   * - Outline and macros
+     -
+     - The same (lane 1,276.8 x 1,156.68 um, top 2,957.84 x 2,366.27 um), no macro moved
+   * - Pins and pin order
+     -
+     - The same edges, layers and order at both levels, and the same positions at the lane. See below for the top's east edge
+
+The ECO keeps the pins of the layout it starts from. The development ECO of the top started from a build whose ``m_axis_*`` pins sit 20.6 to 138.2 um further south on the east edge than those of the frozen top in this build, so its pin file differs there in position, not in order. Compare the two pin files before you take a later ECO.
+
+The ECO run's own timing of the derived kit, with its two-corner session, gave the figures below (development layouts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Start of the ECO, setup / hold (ns)
+     - ECO, setup / hold (ns)
+   * - lane
+     - +0.581 / +0.018
+     - +0.579 / +0.029
+   * - top
+     - +1.946 / -0.002
+     - +1.951 / +0.032
 
 Placement
 ---------
@@ -63,7 +152,7 @@ A keep-out of 350 x 350 um at the south-east corner is left for your PLL. The bl
    * - north
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
-The order of the pins along each edge is set by the block's pin placement script and is listed in the LEF. Take pin positions from the LEF rather than from this document. The block's inputs have no antenna diodes of their own, so protect long wires into them on your side.
+The order of the pins along each edge and their positions are listed in the pin order file of the views, and the LEF holds the same shapes. Take pin positions from those files rather than from this document. The block's inputs have no antenna diodes of their own, so protect long wires into them on your side.
 
 Power
 -----
@@ -101,7 +190,7 @@ The release of each reset is synchronized inside the block, so you need no synch
 Stream and ring timing
 ----------------------
 
-The block is timed against the budgets below in ``func``. They count from the mean arrival of the clock at the block's port registers. The Liberty views include the block's clock tree, so your timer needs no extra latency for the block.
+The block is timed against the budgets below in ``func``. They count from the mean arrival of the clock at the block's port registers. The hand-off SDCs turn them into delays from the clock at the port (see Hand-off SDCs). The Liberty views include the block's clock tree, so your timer needs no extra latency for the block.
 
 .. list-table::
    :header-rows: 1
@@ -163,5 +252,5 @@ Not delivered
 - Test patterns. The netlist has the chains, and pattern generation is yours.
 - Memory BIST. The BIST inputs of the memories are tied inactive inside the block.
 - Read-back of the look-up table.
-- A typical-corner Liberty view. Timing is signed off at the slow and fast corners only.
+- Sign-off at the typical corner. Its Liberty, SPEF and SDCs are delivered, but timing is signed off at the slow and fast corners only.
 - Views for ``LANES`` other than 4.

@@ -227,4 +227,4 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - 176,222
      - `Lane utilization, floorplan attempt <lane_floorplan.rst>`_
 
-Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit. In run 4 the flow reads the SDC again after each wire estimate, and the top ends with 166 hold cells (0.92%). Run 8 was reverted because sign-off's routing check times out on its abstract. Run 9 keeps the lane's drawn shapes only near its pins and merged shapes elsewhere. Runs 10 to 14 change the scan order, the top's rows at the lanes' edges and in the channel, and the size of its region; the repository builds run 12, whose slack figures for the lane are from the flow and for the top from sign-off's timing check (the lane's sign-off setup and hold are +1.050 and +0.031 ns). Run 15 is the floorplan attempt at the lane's utilization and was not adopted.
+Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit. In run 4 the flow reads the SDC again after each wire estimate, and the top ends with 166 hold cells (0.92%). Run 8 was reverted because sign-off's routing check times out on its abstract. Run 9 keeps the lane's drawn shapes only near its pins and merged shapes elsewhere. Runs 10 to 14 change the scan order, the top's rows at the lanes' edges and in the channel, and the size of its region; the repository builds run 12, whose slack figures for the lane are from the flow and for the top from sign-off's timing check (the lane's sign-off setup and hold are +1.050 and +0.031 ns). Run 15 is the floorplan attempt at the lane's utilization and was not adopted. The hand-off views of the frozen layouts and of a development run of the ECO are recorded in `Hand-off views <handoff_views.rst>`_.

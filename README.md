@@ -62,7 +62,7 @@ The test command, which CI also runs:
 
     make test
 
-It runs the reference model's self-test and `signoff run --only lock,design,bench,coverage,mutants` at both levels. `make flow-ci` runs the flow at full size at both levels through detailed routing with the floorplan, cell and clock checks, `signoff run --early` and sign-off's timing, limit, macro, grid and routing checks. `make equivalence` proves both routed netlists equal to the RTL. `make scan-flush reset-check flat-timing` run the scan flush, the four-state reset check and the flat timing of the top with its lanes, and `make pin-contact` checks that the top's metal reaches every connected lane pin. CI runs all of these. `make signoff` rebuilds every level, runs the whole sign-off of the lane and then the top, and every own check with its planted faults, and fails unless each level says SIGNOFF PASS. It takes about two and a half hours and most of the machine's 48 GB; run nothing else beside it. `make views` builds the hand-off views of both levels under `build/views/`.
+It runs the reference model's self-test and `signoff run --only lock,design,bench,coverage,mutants` at both levels. `make flow-ci` runs the flow at full size at both levels through detailed routing with the floorplan, cell and clock checks, `signoff run --early` and sign-off's timing, limit, macro, grid and routing checks. `make equivalence` proves both routed netlists equal to the RTL. `make scan-flush reset-check flat-timing` run the scan flush, the four-state reset check and the flat timing of the top with its lanes, and `make pin-contact` checks that the top's metal reaches every connected lane pin. CI runs all of these. `make signoff` rebuilds every level, runs the whole sign-off of the lane and then the top, and every own check with its planted faults, and fails unless each level says SIGNOFF PASS. It takes about two and a half hours and most of the machine's 48 GB; run nothing else beside it. `make views` builds the hand-off views of both levels, frozen and ECO, under `build/views/`, from the routed layouts in `build/` without rebuilding them, and checks them (see the integration notes).
 
 | Folder | Contents |
 |---|---|
