@@ -11,6 +11,9 @@ CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
 # A hand-off SDC must not load a file or call the sign-off's port budget helper.
 FORBIDDEN = re.compile(r"\bsource\b|at_mean_arrival|mean_clock_arrival|reference_pin|/opt/signoff")
+# Every port delay names its clock and gives its value as a number.
+PORT_DELAY = re.compile(r"^\s*set_(input|output)_delay\b")
+PLAIN_DELAY = re.compile(r"^\s*set_(input|output)_delay -clock \w+ -(max|min) -?\d+(\.\d+)? \S")
 
 
 def expected(design):
@@ -49,10 +52,12 @@ def main():
                         code = line.split("#", 1)[0]
                         if FORBIDDEN.search(code):
                             faults.append(f"{path}:{number}: {line.strip()}")
+                        elif PORT_DELAY.match(code) and not PLAIN_DELAY.match(code):
+                            faults.append(f"{path}:{number}: delay not a plain number: {line.strip()}")
             print(f"views: {version} {level} checked")
 
     for fault in faults:
-        print(f"views: {fault}")
+        print(f"views: {fault[:200]}")
     if faults:
         sys.exit(f"views: {len(faults)} faults in {checked} views")
     print(f"views: {checked} views present, every SDC stands alone")

@@ -180,22 +180,26 @@ views-slack: $(VIEW_FILES) $(foreach session,$(VIEW_SLACKS),$(lastword $(subst :
 views-check: $(VIEW_FILES)
 	$(PYTHON) flow/check_views.py $(VIEWS_DIR)
 
-# Plant a bad SDC and an empty view, and see the check fail on each
+# Plant bad SDCs, an empty view and a missing one, and see the check fail on each
 VIEW_FAULTS := $(VIEWS_DIR)/faults
 
 views-faults: $(VIEW_FILES)
 	@status=0; \
-	for fault in sdc_source sdc_helper empty; do \
+	for fault in sdc_source sdc_helper sdc_variable empty missing; do \
 	  rm -rf $(VIEW_FAULTS)/$$fault; mkdir -p $(VIEW_FAULTS)/$$fault/frozen; \
 	  cp -rs $(abspath $(VIEWS_DIR)/frozen/lane $(VIEWS_DIR)/frozen/top) $(VIEW_FAULTS)/$$fault/frozen/ || exit 1; \
 	done; \
 	sed -i '/^set_load/a source /opt/signoff/sdc.tcl' $(VIEW_FAULTS)/sdc_source/frozen/lane/lut_lane_func.sdc; \
 	sed -i '0,/^set_output_delay -clock clk_pix -max \S*/s//set_output_delay {*}[at_mean_arrival clk_pix] -max 20.0/' \
 	  $(VIEW_FAULTS)/sdc_helper/frozen/top/lut_top_shift.sdc; \
+	sed -i '0,/^set_input_delay -clock clk_pix -min \S*/s//set_input_delay -clock clk_pix -min $$hold_budget/' \
+	  $(VIEW_FAULTS)/sdc_variable/frozen/lane/lut_lane_shift_typ.sdc; \
 	rm $(VIEW_FAULTS)/empty/frozen/top/lut_top_typ.lib; : > $(VIEW_FAULTS)/empty/frozen/top/lut_top_typ.lib; \
+	rm $(VIEW_FAULTS)/missing/frozen/lane/lut_lane.v; \
 	grep -q '^source' $(VIEW_FAULTS)/sdc_source/frozen/lane/lut_lane_func.sdc || { echo "views-faults: no source line planted" >&2; exit 1; }; \
 	grep -q at_mean_arrival $(VIEW_FAULTS)/sdc_helper/frozen/top/lut_top_shift.sdc || { echo "views-faults: no helper call planted" >&2; exit 1; }; \
-	for fault in sdc_source sdc_helper empty; do \
+	grep -q 'hold_budget' $(VIEW_FAULTS)/sdc_variable/frozen/lane/lut_lane_shift_typ.sdc || { echo "views-faults: no variable delay planted" >&2; exit 1; }; \
+	for fault in sdc_source sdc_helper sdc_variable empty missing; do \
 	  echo "views-faults: planted $$fault"; \
 	  if $(PYTHON) flow/check_views.py $(VIEW_FAULTS)/$$fault --versions frozen; then \
 	    echo "views-faults: the view check passed the planted $$fault fault" >&2; status=1; \

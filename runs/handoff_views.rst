@@ -104,10 +104,11 @@ both versions and levels) agreed within 0.1 ps, against a bound of 5 ps. Some ro
 These are the views target's own sessions, one corner and mode each, with the SPEF scaled for the
 corner. They are not sign-off's figures.
 
-The view check found all 36 files of each version present and every SDC free of ``source`` and of
-the helper's calls. It failed, as it must, on each of three planted faults: a ``source`` line in the
-lane's functional SDC, a helper call in the top's shift SDC, and an empty typical Liberty view of the
-top.
+The view check found all 36 files of each version present, every SDC free of ``source`` and of
+the helper's calls, and every port delay given as a number. It failed, as it must, on each of five
+planted faults: a ``source`` line in the lane's functional SDC, a helper call in the top's shift SDC,
+a port delay given by a variable in a lane SDC, an empty typical Liberty view of the top, and a
+missing lane netlist.
 
 Frozen against ECO
 ------------------
