@@ -7,6 +7,11 @@ frozen layouts in ``build/lane`` and ``build/top``. The ECO views were made from
 run of the ECO in ``build/lane_eco`` and ``build/top_eco``, with its derived kit in
 ``build/kit_eco``. The whole target took 5 min 50 s on two cores.
 
+The lane's LEF and Liberty are taken as its views stage wrote them. The top's LEF and Liberty in
+``build/top`` were older than its routed database, and the ECO's top had none, so the views target
+writes both tops' views afresh, with the views stage's steps on the nominal extraction and, for the
+ECO, the derived kit and the ECO's lane views.
+
 SDCs without the helper
 -----------------------
 
