@@ -41,10 +41,10 @@ detailed_route -output_drc $build/route_drc.rpt -verbose 1
 # Repair on extracted wires
 # A last detailed route cleans what the repair's own rerouting left, antennas included.
 puts "route: repairing timing on extracted wires"
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+set_extraction_rules_file $rc_rules
+extract_parasitics -ext_model_file $rc_rules
 read_constraints 1
-repair_after_route $setup_margin $hold_margin $design_margin $platform/IHP_rcx_patterns.rules
+repair_after_route $setup_margin $hold_margin $design_margin $rc_rules
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 check_antennas -report_file $build/antenna.rpt
 

@@ -4,7 +4,20 @@ set level $::env(LEVEL)
 set build $::env(LEVEL_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Technology, cell views and wire values of the installed kit
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set cell_lib_dir $kit/sg13g2_stdcell/lib
+set layer_rc $platform/setRC.tcl
+set rc_rules $platform/IHP_rcx_patterns.rules
+
 source flow/$level/settings.tcl
+
+# Settings of a variant of the flow, such as the ECO on the derived kit
+if {[info exists ::env(FLOW_VARIANT)]} {
+  source $::env(FLOW_VARIANT)
+}
 
 set_thread_count $::env(THREADS)
 
@@ -31,8 +44,8 @@ if {[info exists ::env(FLOW_HOOKS)]} {
 # Technology, cells and macros
 # The platform's technology LEF is the one that sign-off reads, so the DEF's via rules match it.
 # A macro's LEF comes from the platform where it has one, else from the kit, as sign-off takes it.
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $tech_lef
+read_lef $cell_lef
 foreach macro $macro_masters {
   if {[file exists $platform/lef/$macro.lef]} {
     read_lef $platform/lef/$macro.lef
@@ -63,7 +76,7 @@ if {[llength $corners] > 1} {
 }
 foreach view_corner $corners {
   set scope [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
-  read_liberty {*}$scope $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $view_corner].lib
+  read_liberty {*}$scope $cell_lib_dir/sg13g2_stdcell_[dict get $cell_corners $view_corner].lib
   foreach macro $macro_masters {
     read_liberty {*}$scope $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corners $view_corner].lib
   }
@@ -87,9 +100,9 @@ proc load_stage {name} {
 
 # Read constraints and wire values
 proc load_timing {{tree 0}} {
-  global platform
+  global layer_rc
   read_constraints $tree
-  source $platform/setRC.tcl
+  source $layer_rc
 }
 
 # Read the SDC
@@ -109,9 +122,9 @@ proc read_constraints {tree} {
 # Extract the routed wires and time with them
 # The timer is handed the extraction through a SPEF file, which every router reads the same way.
 proc extract_wires {spef} {
-  global platform
-  set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  global rc_rules
+  set_extraction_rules_file $rc_rules
+  extract_parasitics -ext_model_file $rc_rules
   write_spef $spef
   read_spef $spef
   read_constraints 1
@@ -176,13 +189,15 @@ proc scan_cell_area {} {
 # Keep new cells in the fence where they were placed
 # Buffers that repair and the clock tree add belong to no group, and the legalizer would push them
 # out of every fence into the nearest free rows, which are the channel's. A cell just outside a
-# fence joins it too, such as a port buffer placed on its pin at the die's edge.
+# fence joins it too, such as a port buffer placed on its pin at the die's edge. Locked cells stay
+# as they are.
 proc join_fences {{reach 20.0}} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $reach]
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    if {[$inst getPlacementStatus] eq "LOCKED"} continue
     lassign [$inst getLocation] x y
     set nearest ""
     set best $reach
