@@ -12,6 +12,7 @@ all: test
 # Tool layer and physical flow
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include tools/checks.mk
 -include flow/checks.mk
 

@@ -64,6 +64,11 @@ set banned_total [tcl::mathop::+ 0 {*}[dict values $banned]]
 puts [format "cells: late kit's banned cells %d (%s), replacement by four buffers each changes %.2f%% of instances" \
   $banned_total [expr {$banned_total ? $banned : "none"}] [expr {100.0 * 4 * $banned_total / $instances}]]
 
+# A level on the derived kit holds none of the banned cells
+if {[info exists eco_kit]} {
+  verdict [expr {$banned_total == 0}] "late kit's banned cells $banned_total on the derived kit (limit 0)"
+}
+
 # Utilization
 # The specification counts the core less macros and their halos. The rows show what placement and
 # routing live with, which also leaves out the slivers that no row fits.
