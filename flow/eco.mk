@@ -11,7 +11,7 @@ ECO_BANNED := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg1
 ECO_CHANGE_LIMIT_PCT := 4
 
 # The frozen targets that the ECO starts from; empty runs the ECO on the layouts in build/ as they are
-ECO_LANE_FROZEN ?= lane-views
+ECO_LANE_FROZEN ?= lane-final
 ECO_TOP_FROZEN ?= top-final
 
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -35,7 +35,7 @@ LANE_ECO_VIEWS := $(LANE_ECO_DIR)/lut_lane.lef $(foreach corner,$(CORNERS),$(LAN
 list_cells = env CELL_DATABASE=$(1) CELL_LISTING=$(2) $(call layout,,,$(3),scripts/list_cells.tcl)
 count_changes = $(PYTHON) scripts/count_eco_changes.py --level $(1) --limit-pct $(ECO_CHANGE_LIMIT_PCT)
 
-.PHONY: eco eco-kit eco-kit-check eco-kit-faults lane-eco lane-eco-views top-eco eco-checks eco-faults eco-ci
+.PHONY: eco eco-kit eco-kit-check eco-kit-faults lane-eco lane-eco-views top-eco eco-checks eco-faults eco-replacement eco-ci
 .PHONY: eco-signoff-lane eco-signoff-top
 
 # Derived kit
@@ -117,8 +117,27 @@ eco-faults: eco-kit-faults lane-eco
 	if [ $$status -eq 0 ]; then echo "faults: every ECO check failed on its planted fault"; fi; \
 	exit $$status
 
+# Run the lane's ECO on a copy of its frozen layout with banned cells planted, and see each replaced
+ECO_PLANTED := 6
+
+eco-replacement: $(ECO_LANE_FROZEN) eco-kit
+	@dir=$(ECO_FAULTS_DIR); rm -rf $$dir/frozen_banned $$dir/lane_replaced; mkdir -p $$dir/lane_replaced; \
+	mkdir -p $$dir/frozen_banned; \
+	$(call layout,lane,$$dir/frozen_banned,$(LANE_CPUS),scripts/plant_banned_cells.tcl,PLANT_SOURCE=$(LANE_DIR) PLANT_COUNT=$(ECO_PLANTED)) \
+	  > $$dir/frozen_banned/plant.log 2>&1 || { tail -n 20 $$dir/frozen_banned/plant.log; exit 1; }; \
+	grep '^plant:' $$dir/frozen_banned/plant.log; \
+	echo "replacement: ECO of the planted lane, log in $$dir/lane_replaced/eco.log"; \
+	if ! $(call layout,lane,$$dir/lane_replaced,$(LANE_CPUS),flow/eco.tcl,$(ECO_SETTINGS) FROZEN_DIR=$$dir/frozen_banned $(REPAIR_CORNERS)) \
+	    > $$dir/lane_replaced/eco.log 2>&1; then \
+	  tail -n 20 $$dir/lane_replaced/eco.log; echo "replacement: the ECO failed" >&2; exit 1; \
+	fi; \
+	grep '^eco: .* banned cells replaced' $$dir/lane_replaced/eco.log; \
+	grep -q "^eco: $$((2 * $(ECO_PLANTED))) banned cells replaced" $$dir/lane_replaced/eco.log || \
+	  { echo "replacement: not every planted cell was replaced" >&2; exit 1; }; \
+	$(call layout,lane,$$dir/lane_replaced,$(LANE_CPUS),scripts/check_cells.tcl,$(ECO_SETTINGS))
+
 # What CI runs of the ECO: the derived kit, its check and faults, both ECO stages and their checks
-eco-ci: eco-kit-check eco-kit-faults eco eco-faults
+eco-ci: eco-kit-check eco-kit-faults eco eco-faults eco-replacement
 
 # Timing, electrical, frozen, limits and routing groups of each ECO level, one at a time
 ECO_SIGNOFF_CHECKS ?= timing

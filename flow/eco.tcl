@@ -211,8 +211,12 @@ global_connect
 
 # Router violations and unrouted nets
 set handle [open $build/route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+set report [read $handle]
 close $handle
+set violations [regexp -all -line {^\s*violation type:} $report]
+if {$violations == 0 && [string trim $report] ne ""} {
+  error "eco: $build/route_drc.rpt holds lines that are no violation"
+}
 set unrouted {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
