@@ -9,10 +9,10 @@ read_db $frozen/final.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# Give the database's layers the derived capacitance
-# The database carries the technology of the frozen flow, so its layers take the derived LEF's
-# values, which the estimates read for every layer that the layer RC script leaves out.
-proc lef_capacitance {path} {
+# Give the database's layers the derived kit's values
+# The database carries the technology of the frozen flow, so its routing layers take the derived
+# LEF's capacitance, which the estimates read for every layer that the layer RC script leaves out.
+proc lef_layers {path} {
   set handle [open $path]
   set values {}
   set layer ""
@@ -20,14 +20,17 @@ proc lef_capacitance {path} {
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
       LAYER { if {[llength $words] == 2} { set layer [lindex $words 1] } }
-      CAPACITANCE { dict set values $layer area [lindex $words 2] }
-      EDGECAPACITANCE { dict set values $layer edge [lindex $words 1] }
+      END - VIA - VIARULE { set layer "" }
+      CAPACITANCE { if {$layer ne ""} { dict set values $layer area [lindex $words 2] } }
+      EDGECAPACITANCE { if {$layer ne ""} { dict set values $layer edge [lindex $words 1] } }
+      RESISTANCE { if {$layer ne "" && [llength $words] == 3} { dict set values $layer cut [lindex $words 1] } }
     }
   }
   close $handle
   return $values
 }
-dict for {name value} [lef_capacitance $tech_lef] {
+set lef_values [lef_layers $tech_lef]
+dict for {name value} $lef_values {
   set layer [$tech findLayer $name]
   if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
   $layer setCapacitance [dict get $value area]
@@ -41,8 +44,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Extract and time each corner as sign-off does
 # The derived rules give the nominal wires, and each corner's SPEF scales them by the spread.
+# The layer RC script gives each cut 2 ohms for the estimates and leaves that in the database,
+# where extraction reads it. Sign-off extracts with the LEF's 20 ohms, and with 2 ohms the stage read
+# hold up to 0.04 ns better than sign-off on long clock branches, so the cuts take the LEF's values.
 proc time_corners {name} {
-  global build rc_rules corners capacitance_spread
+  global build rc_rules corners capacitance_spread lef_values
+  set tech [[ord::get_db] getTech]
+  dict for {name value} $lef_values {
+    set layer [$tech findLayer $name]
+    if {[dict exists $value cut] && $layer ne "NULL" && [$layer getType] eq "CUT"} {
+      $layer setResistance [dict get $value cut]
+    }
+  }
+  puts "eco: cuts extracted at [lmap cut {Cont Via1 Via2 Via3 Via4 TopVia1 TopVia2} { format "%s %s" $cut [[$tech findLayer $cut] getResistance] }] ohm"
   set_extraction_rules_file $rc_rules
   extract_parasitics -ext_model_file $rc_rules
   write_spef $build/$name.spef
@@ -147,17 +161,25 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 
 # Place new and resized cells only
-# Every unchanged cell is locked while the legalizer runs, then set back to its frozen status.
+# Every unchanged cell is locked while the legalizer runs, then set back to its frozen status. Repair
+# can push a neighbour aside to seat a buffer, so such a cell goes back to its frozen place first.
 set locked {}
+set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $frozen_masters $name] && [dict get $frozen_masters $name] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
+    lassign [dict get $frozen_places $name] x y orient
+    if {[list $x $y $orient] ne [concat [$inst getLocation] [$inst getOrient]]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr restored
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "eco: [llength $locked] unchanged cells locked"
+puts "eco: [llength $locked] unchanged cells locked, $restored of them put back in their frozen places"
 join_fences
 detailed_placement
 foreach inst $locked {
