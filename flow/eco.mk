@@ -26,7 +26,7 @@ check_kit = $(PYTHON) scripts/check_derived_kit.py --platform $(KIT_PLATFORM) --
   --factor $(ECO_CAPACITANCE_FACTOR) --ban $(ECO_BANNED) --derived $(1)
 
 ECO_SETTINGS := FLOW_VARIANT=flow/eco_settings.tcl ECO_KIT=$(ECO_KIT)
-ECO_INPUTS := $(ECO_KIT_FILES) flow/eco_settings.tcl flow/eco.tcl flow/report_cells.tcl
+ECO_INPUTS := $(ECO_KIT_FILES) flow/eco_settings.tcl flow/eco.tcl flow/eco_timing.tcl flow/report_cells.tcl
 ECO_OUTPUTS = $(1)/final.odb $(1)/final.def $(1)/final.v $(foreach corner,$(CORNERS),$(1)/final_$(corner).spef)
 LANE_ECO_VIEWS := $(LANE_ECO_DIR)/lut_lane.lef $(foreach corner,$(CORNERS),$(LANE_ECO_DIR)/lut_lane_$(corner).lib)
 
@@ -35,7 +35,7 @@ LANE_ECO_VIEWS := $(LANE_ECO_DIR)/lut_lane.lef $(foreach corner,$(CORNERS),$(LAN
 list_cells = env CELL_DATABASE=$(1) CELL_LISTING=$(2) $(call layout,,,$(3),scripts/list_cells.tcl)
 count_changes = $(PYTHON) scripts/count_eco_changes.py --level $(1) --limit-pct $(ECO_CHANGE_LIMIT_PCT)
 
-.PHONY: eco eco-kit eco-kit-check eco-kit-faults lane-eco lane-eco-views top-eco eco-checks eco-faults eco-replacement eco-ci
+.PHONY: eco eco-kit eco-kit-check eco-kit-faults lane-eco lane-eco-views top-eco eco-checks eco-faults eco-replacement eco-kit-timing eco-ci
 .PHONY: eco-signoff-lane eco-signoff-top
 
 # Derived kit
@@ -116,6 +116,23 @@ eco-faults: eco-kit-faults lane-eco
 	fi; \
 	if [ $$status -eq 0 ]; then echo "faults: every ECO check failed on its planted fault"; fi; \
 	exit $$status
+
+# Time the frozen layouts the ECO's way on the installed kit and on the derived one
+# The top reads the frozen lane's views in both, so that only its own wires differ.
+KIT_INSTALLED := build/kit_installed
+KIT_TIMING_DIR := build/kit_timing
+
+eco-kit-timing: $(ECO_TOP_FROZEN) eco-kit
+	@mkdir -p $(KIT_INSTALLED); ln -sf $(abspath $(KIT_SOURCES)) $(KIT_INSTALLED)/
+	@for kit in $(KIT_INSTALLED) $(ECO_KIT); do \
+	  for level in lane top; do \
+	    dir=$(KIT_TIMING_DIR)/$$level; mkdir -p $$dir; log=$$dir/$$(basename $$kit).log; \
+	    echo "kit timing: frozen $$level on $$kit, log in $$log"; \
+	    $(call layout,$$level,$$dir,$(LANE_CPUS),scripts/time_on_kit.tcl,FLOW_VARIANT=flow/eco_settings.tcl ECO_KIT=$$kit \
+	      FROZEN_DIR=build/$$level LANE_ECO_DIR=$(LANE_DIR) $(REPAIR_CORNERS)) > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    grep '^worst slack' $$log; \
+	  done; \
+	done
 
 # Run the lane's ECO on a copy of its frozen layout with banned cells planted, and see each replaced
 ECO_PLANTED := 6

@@ -5,98 +5,24 @@ if {![info exists eco_kit]} {
   error "eco: run with FLOW_VARIANT=flow/eco_settings.tcl"
 }
 puts "eco: $level from $frozen/final.odb on the kit in $eco_kit"
+foreach name {final frozen} {
+  file delete {*}[glob -nocomplain $build/$name.spef $build/${name}_*.spef]
+}
 read_db $frozen/final.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 # Give the database's layers the derived kit's values
-# The database carries the technology of the frozen flow, so its routing layers take the derived
-# LEF's capacitance, which the estimates read for every layer that the layer RC script leaves out.
-proc lef_layers {path} {
-  set handle [open $path]
-  set values {}
-  set layer ""
-  foreach line [split [read $handle] "\n"] {
-    set words [regexp -all -inline {\S+} $line]
-    switch -- [lindex $words 0] {
-      LAYER { if {[llength $words] == 2} { set layer [lindex $words 1] } }
-      END - VIA - VIARULE { set layer "" }
-      CAPACITANCE { if {$layer ne ""} { dict set values $layer area [lindex $words 2] } }
-      EDGECAPACITANCE { if {$layer ne ""} { dict set values $layer edge [lindex $words 1] } }
-      RESISTANCE { if {$layer ne "" && [llength $words] == 3} { dict set values $layer cut [lindex $words 1] } }
-    }
-  }
-  close $handle
-  return $values
-}
+source flow/eco_timing.tcl
 set lef_values [lef_layers $tech_lef]
-dict for {name value} $lef_values {
-  set layer [$tech findLayer $name]
-  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-  $layer setCapacitance [dict get $value area]
-  $layer setEdgeCapacitance [dict get $value edge]
-  puts [format "eco: %s capacitance %.4g pF/um2, edge %.4g pF/um" $name [$layer getCapacitance] [$layer getEdgeCapacitance]]
-}
+take_lef_capacitance $lef_values
 
 load_timing 1
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Extract and time each corner as sign-off does
-# The derived rules give the nominal wires, and each corner's SPEF scales them by the spread.
-# The layer RC script gives each cut 2 ohms for the estimates and leaves that in the database,
-# where extraction reads it. Sign-off extracts with the LEF's 20 ohms, and with 2 ohms the stage read
-# hold up to 0.04 ns better than sign-off on long clock branches, so the cuts take the LEF's values.
-proc time_corners {name} {
-  global build rc_rules corners capacitance_spread lef_values
-  set tech [[ord::get_db] getTech]
-  dict for {name value} $lef_values {
-    set layer [$tech findLayer $name]
-    if {[dict exists $value cut] && $layer ne "NULL" && [$layer getType] eq "CUT"} {
-      $layer setResistance [dict get $value cut]
-    }
-  }
-  puts "eco: cuts extracted at [lmap cut {Cont Via1 Via2 Via3 Via4 TopVia1 TopVia2} { format "%s %s" $cut [[$tech findLayer $cut] getResistance] }] ohm"
-  set_extraction_rules_file $rc_rules
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $build/$name.spef
-  set handle [open $build/$name.spef]
-  set text [read $handle]
-  close $handle
-  foreach corner {slow typ fast} {
-    set scale [dict get $capacitance_spread $corner]
-    set handle [open $build/${name}_$corner.spef w]
-    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-    close $handle
-  }
-  foreach corner $corners {
-    if {[llength $corners] > 1} {
-      read_spef -corner $corner $build/${name}_$corner.spef
-    } else {
-      read_spef $build/${name}_$corner.spef
-    }
-  }
-  read_constraints 1
-}
-
-proc report_state {title} {
-  global corners
-  puts "eco: $title"
-  report_worst_slack -max -digits 3
-  report_tns -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -min -digits 3
-  foreach corner $corners {
-    report_checks -path_delay max -corner $corner -group_path_count 1 -format end
-    report_checks -path_delay min -corner $corner -group_path_count 1 -format end
-  }
-  report_checks -path_delay max -digits 3
-  report_checks -path_delay min -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
 # Time the frozen layout on the derived kit
-time_corners frozen
+time_corners $build/frozen $lef_values
 report_state "frozen layout on the derived kit"
 source flow/report_cells.tcl
 
@@ -162,24 +88,25 @@ repair_hold $eco_hold_margin
 
 # Place new and resized cells only
 # Every unchanged cell is locked while the legalizer runs, then set back to its frozen status. Repair
-# can push a neighbour aside to seat a buffer, so such a cell goes back to its frozen place first.
+# can move a resized cell or push a neighbour aside to seat a buffer, so every frozen cell goes back
+# to its frozen place first, and the legalizer moves a resized one only where it no longer fits.
 set locked {}
 set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $frozen_masters $name] && [dict get $frozen_masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    lassign [dict get $frozen_places $name] x y orient
-    if {[list $x $y $orient] ne [concat [$inst getLocation] [$inst getOrient]]} {
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      incr restored
-    }
+  if {![dict exists $frozen_masters $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [dict get $frozen_places $name] x y orient
+  if {[list $x $y $orient] ne [concat [$inst getLocation] [$inst getOrient]]} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr restored
+  }
+  if {[dict get $frozen_masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "eco: [llength $locked] unchanged cells locked, $restored of them put back in their frozen places"
+puts "eco: [llength $locked] unchanged cells locked, $restored frozen cells put back in their places"
 join_fences
 detailed_placement
 foreach inst $locked {
@@ -269,7 +196,7 @@ save_stage final
 write_verilog $build/final.v
 
 # Time the ECO layout
-time_corners final
+time_corners $build/final $lef_values
 write_sdc $build/final.sdc
 report_state "ECO layout on the derived kit"
 source flow/report_cells.tcl
