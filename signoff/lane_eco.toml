@@ -27,10 +27,12 @@ lib = ["build/kit_eco/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 rcx = "build/kit_eco/IHP_rcx_patterns.rules"
 
 # The frozen layout that the ECO starts from
+# Placement is not kept: an upsized cell that no longer fits its place is moved by the legalizer,
+# which moved four resized cells in the lane and one at the top in run 12.
 [frozen]
 start = "build/lane/final.def"
-keep = ["logic", "pins", "pin_order", "outline", "placement"]
-reason = "the late kit is taken by an ECO on the signed-off layout, which adds and resizes cells and moves no cell of the frozen layout"
+keep = ["logic", "pins", "pin_order", "outline"]
+reason = "the late kit is taken by an ECO on the signed-off layout, which adds and resizes cells, keeps every unchanged cell in its place and moves no macro, lane or pin"
 
 # Port budgets toward the top
 [[timing.port]]
