@@ -10,7 +10,8 @@ ECO_CAPACITANCE_FACTOR := 1.10
 ECO_BANNED := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1
 ECO_CHANGE_LIMIT_PCT := 4
 
-# The frozen targets that the ECO starts from; empty runs the ECO on the layouts in build/ as they are
+# Frozen targets that the ECO starts from
+# Cleared on the command line, they let the ECO run on the layouts in build/ as they are.
 ECO_LANE_FROZEN ?= lane-final
 ECO_TOP_FROZEN ?= top-final
 
@@ -160,10 +161,10 @@ eco-ci: eco-kit-check eco-kit-faults eco eco-faults eco-replacement
 ECO_SIGNOFF_CHECKS ?= timing
 eco-signoff-lane: lane-eco-views
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/lane_eco.toml --only $(ECO_SIGNOFF_CHECKS) --out build/signoff/lane_eco.$(subst $(comma),_,$(ECO_SIGNOFF_CHECKS)) -j $(JOBS)
+	taskset -c $(LANE_CPUS) $(SIGNOFF) run signoff/lane_eco.toml --only $(ECO_SIGNOFF_CHECKS) --out build/signoff/lane_eco.$(subst $(comma),_,$(ECO_SIGNOFF_CHECKS)) -j $(JOBS)
 
 eco-signoff-top: top-eco
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/top_eco.toml --only $(ECO_SIGNOFF_CHECKS) --out build/signoff/top_eco.$(subst $(comma),_,$(ECO_SIGNOFF_CHECKS)) -j $(JOBS)
+	taskset -c $(TOP_CPUS) $(SIGNOFF) run signoff/top_eco.toml --only $(ECO_SIGNOFF_CHECKS) --out build/signoff/top_eco.$(subst $(comma),_,$(ECO_SIGNOFF_CHECKS)) -j $(JOBS)
 
 comma := ,

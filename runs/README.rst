@@ -156,5 +156,67 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - 0
      - 165,776
      - `Top DRC at the lanes' edges and the lanes' pins <top_drc.rst>`_
+   * - 10
+     - lane
+     - ECO of run 6 on the derived kit
+     - +0.722
+     - 0
+     - +0.017
+     - none reported by the incremental route
+     - 0
+     - 585,970
+     - `Late kit ECO <eco.rst>`_
+   * - 10
+     - top
+     - ECO of run 9 on the derived kit
+     - +2.043
+     - 0
+     - +0.002
+     - none reported by the incremental route
+     - 0
+     - 165,800
+     - `Late kit ECO <eco.rst>`_
+   * - 11
+     - lane
+     - ECO of run 6, hold margin 0.06 ns
+     - +0.722
+     - 0
+     - +0.022
+     - none reported by the incremental route
+     - 0
+     - 586,151
+     - `Late kit ECO <eco.rst>`_
+   * - 11
+     - top
+     - ECO of run 9, hold margin 0.06 ns
+     - +2.043
+     - 0
+     - +0.039
+     - none reported by the incremental route
+     - 0
+     - 166,009
+     - `Late kit ECO <eco.rst>`_
+   * - 12
+     - lane
+     - ECO of run 6, cuts as sign-off extracts them
+     - +0.722
+     - 0
+     - +0.027
+     - none reported by the incremental route
+     - 0
+     - 586,008
+     - `Late kit ECO <eco.rst>`_
+   * - 12
+     - top
+     - ECO of run 9, cuts as sign-off extracts them
+     - +2.048
+     - 0
+     - +0.036
+     - none reported by the incremental route
+     - 0
+     - 165,929
+     - `Late kit ECO <eco.rst>`_
 
 Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit. In run 4 the flow reads the SDC again after each wire estimate, and the top ends with 166 hold cells (0.92%). Run 8 was reverted because sign-off's routing check times out on its abstract. Run 9 keeps the lane's drawn shapes only near its pins and merged shapes elsewhere; the repository builds run 9.
+
+Runs 10 to 12 are the late kit ECO of the lane of run 6 and the top of run 9, on the derived kit. Their slack comes from sign-off's timing checks alone, and the area counts the standard cells without fill. The ECO that the repository runs is run 12's.

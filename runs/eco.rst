@@ -1,0 +1,293 @@
+Late kit ECO
+============
+
+This record covers runs 10 to 12, the ECO that takes the foundry's late kit update into the
+signed-off layouts that were present then: the lane of run 6 and the top of run 9. The update bans
+``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_1``,
+and it raises the wire capacitance of every routing layer by 10%. Neither frozen layout holds a
+banned cell, so the ECO mostly repairs what the raised capacitance does, and the top is repaired on
+the ECO lane's views. Run 12 is what the repository builds.
+
+You run the whole ECO with ``make eco``. It derives the kit, checks it, runs the lane's ECO and its
+views, then the top's ECO, and counts banned cells and changes at both levels. ``make eco-ci``
+adds the planted faults, the replacement test and the timing of the frozen layouts on both kits,
+and CI runs it. The make rules are in ``flow/eco.mk``. They start from ``build/lane/final.odb`` and
+``build/top/final.odb`` and rebuild them first if the frozen flow is out of date. To run the ECO on
+the layouts in ``build/`` as they are, clear ``ECO_LANE_FROZEN`` and ``ECO_TOP_FROZEN`` on the
+command line.
+
+Derived kit
+-----------
+
+``flow/derive_kit.py`` writes the updated kit to ``build/kit_eco/`` from the installed files each
+time the build runs. Nothing of the kit is in the repository. The ECO stage, the lane's views and
+both ECO sign-off configurations read the derived files, so the flow and sign-off read the same
+ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derived file
+     - Derived from
+     - Read by
+     - Change
+   * - ``sg13g2_tech.lef``
+     - the platform's technology LEF
+     - the ECO stage, sign-off (``[platform]``)
+     - ``CAPACITANCE CPERSQDIST`` and ``EDGECAPACITANCE`` of Metal1 to TopMetal2 times 1.10
+   * - ``setRC.tcl``
+     - the platform's layer RC script
+     - the ECO stage's estimates
+     - ``-capacitance`` of ``set_layer_rc`` (Metal1 to Metal5) and of both ``set_wire_rc`` lines
+       times 1.10, resistance unchanged
+   * - ``IHP_rcx_patterns.rules``
+     - the platform's extraction rules, which equal the kit's
+     - the ECO stage, the lane's views, sign-off (``rcx`` of each ``[[corner]]``)
+     - coupling and fringe columns of every ``OVER``, ``UNDER``, ``DIAGUNDER`` and ``OVER n UNDER m``
+       table of metals 1 to 7 times 1.10; distances, resistance and the ``RESOVER`` tables unchanged
+   * - ``sg13g2_stdcell.lef``
+     - the platform's cell LEF
+     - the ECO stage, sign-off (``[platform]``)
+     - the four banned macros removed
+   * - ``sg13g2_stdcell_*.lib`` (slow, typical, fast)
+     - the kit's Liberty, which the flow reads
+     - the ECO stage, the lane's views, sign-off (``lib`` of each ``[[corner]]``)
+     - the four banned cells removed
+
+The rules keep their file name, because sign-off scales rules of that name by 1.12 at the slow
+corner and 0.88 at the fast one. The ECO's own timing applies the same spread. The layer RC script
+gives only Metal1 to Metal5, so the ECO also writes the derived LEF's capacitance into the
+database's layers, where the estimates find TopMetal1 and TopMetal2. Every stage of the frozen flow
+and the ECO already bars the banned cells by ``set_dont_use``.
+
+``make eco-kit-check`` compares the derived kit with the installed one line by line. It fails
+unless each capacitance entry of a routing layer is scaled by exactly 1.10, all 14 LEF entries and
+all seven metals of the rules are among them, nothing else differs, and the cell LEF and each
+Liberty file lack exactly the four banned cells with every other cell unchanged.
+``make eco-kit-faults`` derives two faulty kits and fails unless the check fails on each::
+
+  kit check: FAIL technology LEF: capacitance scaled by 1.1, but line 94 (Metal1 CAPACITANCE): 3.49E-05 became 3.6645e-05 and 13 more
+  kit check: FAIL cell LEF: removed sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1, where the ban is sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+The first is a factor of 1.05, the second leaves ``sg13g2_buf_1`` in.
+
+ECO stage
+---------
+
+``flow/eco.tcl`` runs once for each level, with the level's own settings and
+``flow/eco_settings.tcl``. It reads the frozen database and times it with the derived extraction
+at the slow and fast corners. It then replaces each banned cell by ``sg13g2_buf_2`` (all four have
+pins A and X), removes the fill, and repairs slew and capacitance, setup, and hold, on the extracted
+wires with the banned cells barred. Unchanged cells are locked while the legalizer places the new
+and resized ones, and a frozen cell that repair pushed aside goes back to its place first. The wires
+of every net whose pins or cells changed are torn up, and global and detailed routing run
+incrementally. Antenna repair, fill and the supply connections follow. The stage fails if the
+router leaves a violation or an unrouted net, or if a macro, lane, pin or the outline has moved.
+It writes ``final.odb``, ``final.def``, ``final.v``, ``final_slow.spef``, ``final_typ.spef``,
+``final_fast.spef`` and the GDS, and for the lane its LEF and Liberty views, one corner a session.
+
+The margins are 5% for slew and capacitance, since the spread is timed directly, and 0.05 ns and
+0.03 ns for setup and hold, as in the frozen flow.
+
+Results
+-------
+
+The frozen figures come from the whole sign-off of runs 6 and 9. The ECO's timing figures come
+from ``signoff run signoff/lane_eco.toml --only timing`` and the same for the top on run 12
+(``build/signoff/lane_eco.try`` and ``top_eco.try``), in which all eight timing checks passed at
+both levels. Cell counts and hold cells come from ``make eco-checks``, wire length from the
+router's report in each ECO log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane, run 6
+     - Lane, run 12
+     - Top, run 9
+     - Top, run 12
+   * - Setup slack, slow corner (sign-off)
+     - +1.046 ns
+     - +0.722 ns
+     - +2.219 ns
+     - +2.048 ns
+   * - Hold slack, fast corner (sign-off)
+     - +0.028 ns
+     - +0.027 ns
+     - +0.016 ns
+     - +0.036 ns
+   * - Standard cells, fill and decap left out
+     - 41,110
+     - 41,118
+     - 6,377
+     - 6,390
+   * - Cells changed (added, removed, resized)
+     -
+     - 17 (8, 0, 9), 0.041%
+     -
+     - 17 (13, 0, 4), 0.267%
+   * - Hold cells, share of standard-cell area
+     - 159, 0.25%
+     - 163, 0.26%
+     - 129, 0.80%
+     - 141, 0.87%
+   * - Banned cells
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Wire length
+     - 1,766,347 um
+     - 1,766,050 um
+     - 1,544,406 um
+     - 1,544,160 um
+   * - Router violations, unrouted nets
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - Worst capacitance against its limit, slow corner (sign-off)
+     -
+     - 58.2 of 64 fF, a memory's data output
+     -
+     - 233.8 of 300 fF, a split register
+   * - Power (sign-off)
+     - 7.15 mW
+     - not run
+     - 34.4 mW
+     - not run
+
+The change count (``scripts/count_eco_changes.py``) lists each database in a session of its own
+(``scripts/list_cells.tcl``) and compares the instances by name. A cell is added or removed when
+its name is in one listing only, and resized when its master differs. Fill and decap cells (LEF
+class ``CORE SPACER``) are left out of both sides, since every route places its fill afresh; the
+kit's rows need no well taps, and a tap class would be left out too. Antenna diodes count like any
+other cell. Blocks are left out, and the ECO stage fails if one moves. The limit is 4% of the frozen
+level's count. No unchanged cell moved at either level. Resized cells may move, and sign-off's
+frozen check, run once with placement kept, failed on four resized cells in the lane and one at the
+top that no longer fit their places (``rebuffer2127``, an ``sg13g2_inv_4`` made ``_8``, moved by
+3.9 um). Both configurations therefore keep logic, pins, pin order and outline, and
+``signoff run ... --only frozen`` passed on both (``build/signoff/lane_eco.frozen`` and
+``top_eco.frozen``). Its own counts equal the change count's: 8 cells added and 9 resized in the
+lane, 13 added and 4 resized at the top, with 84 and 87 nets rerouted.
+
+What the raised capacitance did
+-------------------------------
+
+``make eco-kit-timing`` times each frozen layout the ECO's way, once on the installed kit and once
+on the derived one. The Liberty is the kit's in both, so only the wires differ. At the top both use
+the frozen lane's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst end
+     - Installed kit
+     - Derived kit
+   * - lane
+     - setup, ``u_lookup.u_interpolate.red_product[67]`` from ``fraction_r_green[3]``
+     - +0.721 ns
+     - +0.581 ns
+   * - lane
+     - hold, scan input of ``u_front_end.g_matrix[2].u_row.partial_sum[37]``
+     - +0.016 ns
+     - +0.018 ns
+   * - top
+     - setup, ``u_split.g_lane[3].pixel[34]`` from ``s_axis_tdata[178]``
+     - +2.084 ns
+     - +1.946 ns
+   * - top
+     - hold, scan input of ``u_fifo.g_entry[11].value[24]`` from ``u_node.in_data[1]``
+     - -0.003 ns
+     - -0.002 ns
+
+The 10% costs each level's worst setup path 0.14 ns. The lane's is the interpolation product, a
+register-to-register path of mostly cell delay, and the top's is the input of the stream split,
+whose wire runs from the west edge. Hold moves by 0.002 ns at most, because the clock wires slow
+down with the data wires. In run 12 the slew and capacitance repair found 1 slew and 3 capacitance
+misses in the lane, which 9 resized cells and 4 buffers cleared. At the top it resized 5 cells and
+buffered one net ahead of set and reset pins.
+
+The top's worst hold end reads -0.003 ns on the installed kit too. Run 9's sign-off read it
+positive (+0.016 ns) because sign-off's default Liberty is the platform's copy of the cells
+(revision 0.1.3), while the flow reads the kit's own (0.1.4). At the ECO levels both read the
+derived Liberty, which comes from the kit's. The ECO's hold repair padded this end with 11 others
+at the top (12 hold buffers) and 4 ends in the lane.
+
+Runs 10 and 11
+--------------
+
+Run 10 extracted with the cut resistance that the database held, 2 ohms a cut from the layer RC
+script, as the frozen flow does. Its own timing read hold +0.033 ns (lane) and +0.030 ns (top),
+but sign-off read +0.017 ns and +0.002 ns. On the lane's worst sign-off end, the scan input of
+``config_start`` from ``config_data[14]`` in run 11, the capture clock arrived 0.945 ns after the
+edge at sign-off and 0.809 ns in the stage, with the same wire capacitance. Sign-off extracts with the
+technology LEF's 20 ohms a cut, and the clock branches have many cuts. Run 11 raised the hold margin
+to 0.06 ns instead. Run 12 extracts with the LEF's cut resistance (22 ohms for Cont, 20 for Via1 to
+Via4, 4.0 and 2.2 for the top vias) and keeps the margin of 0.03 ns. Its own worst hold was
++0.029 ns (lane) and +0.032 ns (top), against +0.027 ns and +0.036 ns at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cuts in extraction
+     - Hold margin
+     - Lane: changed, sign-off hold
+     - Top: changed, sign-off hold
+     - Hold cells (lane, top)
+   * - 10
+     - 2 ohms
+     - 0.03 ns
+     - 12, +0.017 ns
+     - 3, +0.002 ns
+     - 159, 130
+   * - 11
+     - 2 ohms
+     - 0.06 ns
+     - 32, +0.022 ns
+     - 26, +0.039 ns
+     - 179, 153
+   * - 12
+     - the LEF's
+     - 0.03 ns
+     - 17, +0.027 ns
+     - 17, +0.036 ns
+     - 163, 141
+
+Sign-off's setup slack is 0.14 ns better than the stage's own at the lane (0.722 against 0.579 ns)
+and 0.10 ns better at the top. That gap was not traced. It makes the stage's setup repair
+conservative.
+
+Own checks and planted faults
+-----------------------------
+
+``make eco-checks`` runs the cell check on both ECO databases, which now fails on any banned cell
+at a level on the derived kit, and the change count. ``make eco-faults`` fails unless the cell check
+fails on an ECO lane with one ``sg13g2_buf_2`` turned into ``sg13g2_dlygate4sd3_1``, and unless the
+change count fails on an ECO listing with one change more than 4% allows::
+
+  cells: FAIL late kit's banned cells 1 on the derived kit (limit 0)
+  changes: lane: FAIL 1645 changed, 4.001% of the frozen standard cells (limit 4%)
+
+``make eco-replacement`` plants six delay cells (on hold buffers) and six ``sg13g2_buf_1`` in a
+routed copy of the frozen lane, runs the lane's ECO on it, and fails unless all twelve are replaced
+and the cell check passes. It passed.
+
+The flow's setup now names the kit's files once, so that a variant can swap them. The lane was
+rebuilt from synthesis with the new setup into a folder of its own, and its ``final.def`` and
+``final.v`` are identical to run 6's. The top was not rebuilt.
+
+Not run or not checked
+----------------------
+
+- Of sign-off, only the timing group and ``frozen`` ran on the ECO levels. Routing, antenna,
+  power, IR drop, DRC, LVS, the equivalence and RTL proofs, gate simulation and the check of the
+  lane's own run at the top were not run, nor were the project's equivalence proof, scan flush and
+  flat timing on the ECO netlists.
+- The replacement test puts ``sg13g2_buf_2`` back where it was, so it shows that every banned cell
+  is replaced, but not a hold repair after a delay cell that held real hold margin.
+- The ECO lane's views are written the frozen flow's way, with 2 ohms a cut, so the top's timing
+  of the lanes leaves out the cut resistance that the ECO's own timing now uses.
+- The stage's setup is 0.10 to 0.14 ns more pessimistic than sign-off's, for a reason not found.

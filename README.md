@@ -41,6 +41,18 @@ Lane figures come from run 6 and top figures from run 9 (commit b0c87d6, whose f
 
 Run 7's one DRC marker showed a fault that sign-off's LVS and routing checks passed: the lane's abstract merged shapes, and the top's wires to eleven lane pins ended on metal that the lane does not have. From run 9 on, the lane's abstract keeps its drawn shapes within 10 um of each signal pin and merged shapes elsewhere, and `make pin-contact`, now in CI, finds every connected lane pin reached by the top's metal. The record is in `runs/top_drc.rst`.
 
+### Late kit ECO
+
+The foundry's late kit update bans the delay cells and `sg13g2_buf_1` and raises the wire capacitance by 10%. It is taken by an ECO on the frozen layouts, on a kit that the build derives from the installed one. Run 12 gave these figures on the lane of run 6 and the top of run 9, with slack from `signoff run --only timing` on the derived kit; [runs/eco.rst](runs/eco.rst) is the record.
+
+| Target | Limit | Lane | Top |
+|---|---|---|---|
+| Setup and hold slack (sign-off timing) | 0 | +0.722 ns, +0.027 ns | +2.048 ns, +0.036 ns |
+| Standard cells changed by the ECO | at most 4% | 17, 0.041% | 17, 0.267% |
+| Hold-fixing cells | under 2% of area | 163, 0.26% | 141, 0.87% |
+| Banned cells | none | 0 | 0 |
+| Router violations, unrouted nets | 0 | 0, 0 | 0, 0 |
+
 ## What is closed and what is open
 
 Closed: the interface specification, the bit-exact reference model, the RTL of both levels, which is frozen (see the design specification, section RTL freeze), the testbench, the flow of both levels at full size from synthesis through routing to GDS, the equivalence proof of both routed netlists, flat timing, and the own checks for scan flush, the four-state reset check, hold-cell share, banned cells, utilization, clock skew and insertion delay, clock-tree slew, TopMetal2 and electromigration. Each of these was seen to fail on a planted fault (`make own-checks-faults`). The lane pin contact check (`make pin-contact`) failed on run 7's layout, plants an open pin on each run and fails unless it finds it, and runs in CI. Both levels pass their whole sign-off (lane run 6, top run 9).
@@ -54,7 +66,7 @@ Open. Only the first is a sign-off miss, listed with its figure in `signoff/pend
 - The top's DRC treats the lanes as black boxes, and the kit's density rules were not run at either level: fill is left to the chip.
 - The top's scan stitch can put an early-clocked input register ahead of a normally clocked one, which cost one scan hop 22 hold buffers in run 7. Run 9 has 129 hold cells (0.80%).
 - The top's sign-off hold slack is +0.016 ns at the fast corner, against +0.030 ns in the flow's own timing.
-- Not done: the ECO for the late kit update.
+- The late kit ECO (run 12) passed sign-off's timing and frozen checks at both levels, but its whole sign-off was not run, nor the equivalence proof, scan flush and flat timing on its netlists.
 
 ## Using the repository
 
@@ -62,7 +74,7 @@ The test command, which CI also runs:
 
     make test
 
-It runs the reference model's self-test and `signoff run --only lock,design,bench,coverage,mutants` at both levels. `make flow-ci` runs the flow at full size at both levels through detailed routing with the floorplan, cell and clock checks, `signoff run --early` and sign-off's timing, limit, macro, grid and routing checks. `make equivalence` proves both routed netlists equal to the RTL. `make scan-flush reset-check flat-timing` run the scan flush, the four-state reset check and the flat timing of the top with its lanes, and `make pin-contact` checks that the top's metal reaches every connected lane pin. CI runs all of these. `make signoff` rebuilds every level, runs the whole sign-off of the lane and then the top, and every own check with its planted faults, and fails unless each level says SIGNOFF PASS. It takes about two and a half hours and most of the machine's 48 GB; run nothing else beside it. `make views` builds the hand-off views of both levels under `build/views/`.
+It runs the reference model's self-test and `signoff run --only lock,design,bench,coverage,mutants` at both levels. `make flow-ci` runs the flow at full size at both levels through detailed routing with the floorplan, cell and clock checks, `signoff run --early` and sign-off's timing, limit, macro, grid and routing checks. `make equivalence` proves both routed netlists equal to the RTL. `make scan-flush reset-check flat-timing` run the scan flush, the four-state reset check and the flat timing of the top with its lanes, and `make pin-contact` checks that the top's metal reaches every connected lane pin. CI runs all of these. `make signoff` rebuilds every level, runs the whole sign-off of the lane and then the top, and every own check with its planted faults, and fails unless each level says SIGNOFF PASS. It takes about two and a half hours and most of the machine's 48 GB; run nothing else beside it. `make views` builds the hand-off views of both levels under `build/views/`. `make eco` derives the late kit under `build/kit_eco/`, checks it against the installed one, runs the ECO of the lane and then of the top into `build/lane_eco/` and `build/top_eco/`, and checks banned cells and the number of changed cells. `make eco-ci`, which CI runs, adds the planted faults of those checks, a lane with planted banned cells that the ECO must replace, and the timing of the frozen layouts on both kits. `make eco-signoff-lane` and `eco-signoff-top` run sign-off's timing checks on the ECO levels (`ECO_SIGNOFF_CHECKS` picks others).
 
 | Folder | Contents |
 |---|---|
