@@ -10,7 +10,6 @@ foreach name {final frozen} {
 }
 read_db $frozen/final.odb
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 
 # Give the database's layers the derived kit's values
 source flow/eco_timing.tcl
@@ -28,11 +27,9 @@ source flow/report_cells.tcl
 
 # Record the frozen cells, places and connections
 set frozen_masters {}
-set frozen_status {}
 set frozen_places {}
 foreach inst [$block getInsts] {
   dict set frozen_masters [$inst getName] [[$inst getMaster] getName]
-  dict set frozen_status [$inst getName] [$inst getPlacementStatus]
   dict set frozen_places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
 }
 proc net_pins {net} {
@@ -62,8 +59,11 @@ proc pin_shapes {} {
   return [lsort $shapes]
 }
 set frozen_pins [pin_shapes]
-set frozen_die [[$block getDieArea] ll][[$block getDieArea] ur]
-set frozen_core [[$block getCoreArea] ll][[$block getCoreArea] ur]
+proc outline {} {
+  set block [ord::get_db_block]
+  lmap box [list [$block getDieArea] [$block getCoreArea]] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+}
+set frozen_outline [outline]
 
 # Replace the banned cells
 # Each has pins A and X. A delay cell becomes an sg13g2_buf_2, and hold repair below pads its path
@@ -185,8 +185,7 @@ foreach inst [$block getInsts] {
     lappend moved $name
   }
 }
-set outline_kept [expr {$frozen_die eq "[[$block getDieArea] ll][[$block getDieArea] ur]"
-  && $frozen_core eq "[[$block getCoreArea] ll][[$block getCoreArea] ur]"}]
+set outline_kept [expr {$frozen_outline eq [outline]}]
 set pins_kept [expr {$frozen_pins eq [pin_shapes]}]
 puts "eco: macros moved [llength $moved] $moved, pins kept $pins_kept, outline kept $outline_kept"
 
