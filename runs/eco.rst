@@ -275,17 +275,18 @@ change count fails on an ECO listing with one change more than 4% allows::
 routed copy of the frozen lane, runs the lane's ECO on it, and fails unless all twelve are replaced
 and the cell check passes. It passed.
 
-The flow's setup now names the kit's files once, so that a variant can swap them. The lane was
-rebuilt from synthesis with the new setup into a folder of its own, and its ``final.def`` and
-``final.v`` are identical to run 6's. The top was not rebuilt.
+The flow's setup now names the kit's files once, so that a variant can swap them. Both levels
+were rebuilt from synthesis with the new setup into folders of their own (the top on the frozen
+lane's views), and their ``final.def`` and ``final.v`` are identical to those of runs 6 and 9.
 
 Not run or not checked
 ----------------------
 
-- Of sign-off, only the timing group and ``frozen`` ran on the ECO levels. Routing, antenna,
-  power, IR drop, DRC, LVS, the equivalence and RTL proofs, gate simulation and the check of the
-  lane's own run at the top were not run, nor were the project's equivalence proof, scan flush and
-  flat timing on the ECO netlists.
+- Of sign-off, only the timing group, ``frozen`` and ``routing`` ran on the ECO levels. The lane's
+  routing check passed (6 of 6 items, ``build/signoff/lane_eco.routing``). Antenna, power, IR drop,
+  DRC, LVS, the equivalence and RTL proofs, gate simulation and the check of the lane's own run at
+  the top were not run, nor were the project's equivalence proof, scan flush and flat timing on the
+  ECO netlists.
 - The replacement test puts ``sg13g2_buf_2`` back where it was, so it shows that every banned cell
   is replaced, but not a hold repair after a delay cell that held real hold margin.
 - The ECO lane's views are written the frozen flow's way, with 2 ohms a cut, so the top's timing
