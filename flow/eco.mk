@@ -88,14 +88,17 @@ top-eco: $(ECO_TOP_FROZEN) lane-eco-views
 eco: eco-kit-check lane-eco-views top-eco eco-checks
 
 # Own checks of both ECO levels: banned and hold cells, and the changes against the frozen level
+# $(call eco_check,LEVEL,FROZEN_DIR,ECO_DIR)
+eco_check = rm -f $(3)/frozen_cells.txt $(3)/cells.txt; \
+  $(call layout,$(1),$(3),$(LANE_CPUS),scripts/check_cells.tcl,$(ECO_SETTINGS)) || status=1; \
+  $(call list_cells,$(2)/final.odb,$(3)/frozen_cells.txt,$(LANE_CPUS)) || status=1; \
+  $(call list_cells,$(3)/final.odb,$(3)/cells.txt,$(LANE_CPUS)) || status=1; \
+  $(call count_changes,$(1)) $(3)/frozen_cells.txt $(3)/cells.txt || status=1
+
 eco-checks: lane-eco top-eco
 	@status=0; \
-	for level in lane top; do \
-	  $(call layout,$$level,build/$${level}_eco,$(LANE_CPUS),scripts/check_cells.tcl,$(ECO_SETTINGS)) || status=1; \
-	  $(call list_cells,build/$$level/final.odb,build/$${level}_eco/frozen_cells.txt,$(LANE_CPUS)) || status=1; \
-	  $(call list_cells,build/$${level}_eco/final.odb,build/$${level}_eco/cells.txt,$(LANE_CPUS)) || status=1; \
-	  $(call count_changes,$$level) build/$${level}_eco/frozen_cells.txt build/$${level}_eco/cells.txt || status=1; \
-	done; \
+	$(call eco_check,lane,$(LANE_DIR),$(LANE_ECO_DIR)); \
+	$(call eco_check,top,$(TOP_DIR),$(TOP_ECO_DIR)); \
 	exit $$status
 
 # Plant a banned cell in the ECO lane and an excess of changes, and see each check fail
