@@ -16,6 +16,92 @@ source flow/eco_timing.tcl
 set lef_values [lef_layers $tech_lef]
 take_lef_capacitance $lef_values
 
+# Router markers of a layout
+# A marker counts for the signal nets it names. Markers between supply wires and a block's edge
+# are the frozen layout's own, and sign-off's routing check leaves supply wires out.
+proc router_markers {file} {
+  drt::check_drc -output_file $file
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set block [ord::get_db_block]
+  set signal {}
+  set signal_count 0
+  set supply_count 0
+  foreach line $lines {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set nets {}
+    foreach source $sources {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: $file names a net $name that the layout lacks"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    if {[llength $nets]} {
+      incr signal_count
+      foreach name $nets { dict set signal $name 1 }
+    } else {
+      incr supply_count
+    }
+  }
+  if {[llength [lsearch -all -regexp $lines {violation type:}]] != $signal_count + $supply_count} {
+    error "eco: $file holds markers without sources"
+  }
+  return [list [dict keys $signal] $signal_count $supply_count]
+}
+lassign [router_markers $build/frozen_drc.rpt] - frozen_signal_markers frozen_supply_markers
+puts "eco: frozen layout has $frozen_signal_markers router markers on signal nets and $frozen_supply_markers on supply wires"
+
+# Give each block the shapes of its new abstract
+# The database holds the abstract that the frozen level read, and a block's own ECO can cover more.
+# Held obstructions cannot be removed, so the new ones are added and the block then blocks both.
+proc add_block_obstructions {lef} {
+  set db [ord::get_db]
+  set tech [$db getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^MACRO\s+(\S+)} $text -> name] || [set master [$db findMaster $name]] eq "NULL"} {
+    error "eco: $lef names no block of the layout"
+  }
+  set held {}
+  foreach box [$master getObstructions] {
+    dict set held "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]" 1
+  }
+  set layer ""
+  set added 0
+  foreach line [split [string range $text [string first "\n  OBS" $text] end] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "LAYER"} {
+      set layer [lindex $words 1]
+    } elseif {[lindex $words 0] eq "RECT"} {
+      lassign [lmap value [lrange $words 1 4] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+      if {![dict exists $held "$layer $x0 $y0 $x1 $y1"]} {
+        odb::dbBox_create $master [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        incr added
+      }
+    }
+  }
+  puts "eco: $name holds [dict size $held] obstructions, $added added from $lef"
+}
+foreach view $block_lefs {
+  add_block_obstructions $view
+}
+set block_conflicts {}
+if {[llength $block_lefs]} {
+  lassign [router_markers $build/block_drc.rpt] block_conflicts count
+  puts "eco: [llength $block_conflicts] nets run into the blocks' new shapes ($count markers)"
+}
+
 load_timing 1
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -136,6 +222,9 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+foreach name $block_conflicts {
+  dict set touched $name [$block findNet $name]
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -166,6 +255,8 @@ set violations [regexp -all -line {^\s*violation type:} $report]
 if {$violations == 0 && [string trim $report] ne ""} {
   error "eco: $build/route_drc.rpt holds lines that are no violation"
 }
+lassign [router_markers $build/final_drc.rpt] - signal_markers supply_markers
+puts "eco: router markers on signal nets $signal_markers, on supply wires $supply_markers (frozen $frozen_supply_markers)"
 set unrouted {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -202,7 +293,8 @@ source flow/report_cells.tcl
 report_clock_latency -digits 3
 report_clock_skew -digits 3
 
-if {$violations || [llength $unrouted] || [llength $moved] || !$pins_kept || !$outline_kept} {
+if {$violations || $signal_markers || $supply_markers > $frozen_supply_markers || [llength $unrouted] || [llength $moved]
+    || !$pins_kept || !$outline_kept} {
   error "eco: the layout is not clean"
 }
 puts "eco: done"
