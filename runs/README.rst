@@ -213,10 +213,20 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - 0
      - +0.036
      - none reported by the incremental route
-     - 0
+     - 0 (router), 178 (sign-off, on the lane's new abstract)
      - 165,929
+     - `Late kit ECO <eco.rst>`_
+   * - 13
+     - top
+     - ECO of run 9, the lane's new abstract held
+     - +2.038
+     - 0
+     - +0.036
+     - none reported by the incremental route
+     - 0
+     - 165,940
      - `Late kit ECO <eco.rst>`_
 
 Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit. In run 4 the flow reads the SDC again after each wire estimate, and the top ends with 166 hold cells (0.92%). Run 8 was reverted because sign-off's routing check times out on its abstract. Run 9 keeps the lane's drawn shapes only near its pins and merged shapes elsewhere; the repository builds run 9.
 
-Runs 10 to 12 are the late kit ECO of the lane of run 6 and the top of run 9, on the derived kit. Their slack comes from sign-off's timing checks alone, and the area counts the standard cells without fill. The ECO that the repository runs is run 12's.
+Runs 10 to 13 are the late kit ECO of the lane of run 6 and the top of run 9, on the derived kit. Their slack comes from sign-off's timing checks alone, and the area counts the standard cells without fill. The ECO that the repository runs gives the lane of run 12 and the top of run 13.

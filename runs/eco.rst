@@ -1,12 +1,12 @@
 Late kit ECO
 ============
 
-This record covers runs 10 to 12, the ECO that takes the foundry's late kit update into the
+This record covers runs 10 to 13, the ECO that takes the foundry's late kit update into the
 signed-off layouts that were present then: the lane of run 6 and the top of run 9. The update bans
 ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_1``,
 and it raises the wire capacitance of every routing layer by 10%. Neither frozen layout holds a
 banned cell, so the ECO mostly repairs what the raised capacitance does, and the top is repaired on
-the ECO lane's views. Run 12 is what the repository builds.
+the ECO lane's views. The repository builds the lane of run 12 and the top of run 13.
 
 You run the whole ECO with ``make eco``. It derives the kit, checks it, runs the lane's ECO and its
 views, then the top's ECO, and counts banned cells and changes at both levels. ``make eco-ci``
@@ -15,7 +15,7 @@ and CI runs it. The make rules are in ``flow/eco.mk``. They start from ``build/l
 ``build/top/final.odb`` and rebuild them first if the frozen flow is out of date. To run the ECO on
 the layouts in ``build/`` as they are, clear ``ECO_LANE_FROZEN`` and ``ECO_TOP_FROZEN`` on the
 command line. So run from nothing into folders of their own, ``make eco`` took 2 minutes 38 seconds
-on four threads and wrote the same DEF files as run 12.
+on four threads and wrote the same DEF files as run 12 (before the change of run 13).
 
 Derived kit
 -----------
@@ -94,8 +94,8 @@ Results
 -------
 
 The frozen figures come from the whole sign-off of runs 6 and 9. The ECO's timing figures come
-from ``signoff run signoff/lane_eco.toml --only timing`` and the same for the top on run 12
-(``build/signoff/lane_eco.try`` and ``top_eco.try``), in which all eight timing checks passed at
+from ``signoff run signoff/lane_eco.toml --only timing`` on run 12 and the same for the top on run
+13 (``build/signoff/lane_eco.try`` and ``top_eco.try``), in which all eight timing checks passed at
 both levels. Cell counts and hold cells come from ``make eco-checks``, wire length from the
 router's report in each ECO log.
 
@@ -106,12 +106,12 @@ router's report in each ECO log.
      - Lane, run 6
      - Lane, run 12
      - Top, run 9
-     - Top, run 12
+     - Top, run 13
    * - Setup slack, slow corner (sign-off)
      - +1.046 ns
      - +0.722 ns
      - +2.219 ns
-     - +2.048 ns
+     - +2.038 ns
    * - Hold slack, fast corner (sign-off)
      - +0.028 ns
      - +0.027 ns
@@ -121,12 +121,12 @@ router's report in each ECO log.
      - 41,110
      - 41,118
      - 6,377
-     - 6,390
+     - 6,392
    * - Cells changed (added, removed, resized)
      -
      - 17 (8, 0, 9), 0.041%
      -
-     - 17 (13, 0, 4), 0.267%
+     - 19 (15, 0, 4), 0.298%
    * - Hold cells, share of standard-cell area
      - 159, 0.25%
      - 163, 0.26%
@@ -141,7 +141,7 @@ router's report in each ECO log.
      - 1,766,347 um
      - 1,766,050 um
      - 1,544,406 um
-     - 1,544,160 um
+     - 1,536,538 um
    * - Router violations, unrouted nets
      - 0, 0
      - 0, 0
@@ -151,7 +151,7 @@ router's report in each ECO log.
      -
      - 58.2 of 64 fF, a memory's data output
      -
-     - 233.8 of 300 fF, a split register
+     - 222.2 of 300 fF, a repair buffer
    * - Power (sign-off)
      - 7.15 mW
      - not run
@@ -169,8 +169,9 @@ frozen check, run once with placement kept, failed on four resized cells in the 
 top that no longer fit their places (``rebuffer2127``, an ``sg13g2_inv_4`` made ``_8``, moved by
 3.9 um). Both configurations therefore keep logic, pins, pin order and outline, and
 ``signoff run ... --only frozen`` passed on both (``build/signoff/lane_eco.frozen`` and
-``top_eco.frozen``). Its own counts equal the change count's: 8 cells added and 9 resized in the
-lane, 13 added and 4 resized at the top, with 84 and 87 nets rerouted.
+``top_eco.frozen``). Its own counts agree with the change count's: 8 cells added and 9 resized in the
+lane with 84 nets rerouted, 13 added and 4 resized at the top with 335 nets rerouted. It leaves the
+top's two new antenna diodes out, which the change count includes.
 
 What the raised capacitance did
 -------------------------------
@@ -261,6 +262,25 @@ Sign-off's setup slack is 0.14 ns better than the stage's own at the lane (0.722
 and 0.10 ns better at the top. That gap was not traced. It makes the stage's setup repair
 conservative.
 
+Run 13: the lane's new abstract at the top
+------------------------------------------
+
+The lane's ECO reroutes 84 nets inside the lane, and its abstract (written the frozen flow's way)
+gained 3,408 obstruction rectangles on its metals. The top's database keeps the abstract that the
+frozen top read, so run 12's top was repaired and routed against the old one, and its router found
+nothing. Sign-off's routing check, which reads the ECO lane's abstract, found 181 markers at its
+first tile size and 178 at its second. Of the 168 markers of the second size that name a lane, 144 (105
+shorts and 39 spacing) lie on shapes that only the new abstract has. The check was stopped before its third tile
+size.
+
+From run 13 the top's ECO adds the new abstract's obstructions to the lane held in its database
+(the old ones cannot be removed, so the lane then blocks both), runs the router's checker, and tears
+up the 39 top nets that it finds against them (86 markers) with the nets that the repair touched.
+The stage now fails unless its last check finds no marker on a signal net, and no more markers on
+supply wires than the frozen layout had. The frozen top has 24, where the rails meet the west edge
+of the south-west lane, and sign-off's routing check leaves supply wires out. Run 13 ended with 0
+and 24. The lane's ECO and its views are unchanged from run 12.
+
 Own checks and planted faults
 -----------------------------
 
@@ -284,7 +304,7 @@ Not run or not checked
 ----------------------
 
 - Of sign-off, only the timing group, ``frozen`` and ``routing`` ran on the ECO levels. The lane's
-  routing check passed (6 of 6 items, ``build/signoff/lane_eco.routing``). Antenna, power, IR drop,
+  routing check passed (6 of 6 items, ``build/signoff/lane_eco.routing``). TOP_ROUTING_RESULT Antenna, power, IR drop,
   DRC, LVS, the equivalence and RTL proofs, gate simulation and the check of the lane's own run at
   the top were not run, nor were the project's equivalence proof, scan flush and flat timing on the
   ECO netlists.

@@ -43,12 +43,12 @@ Run 7's one DRC marker showed a fault that sign-off's LVS and routing checks pas
 
 ### Late kit ECO
 
-The foundry's late kit update bans the delay cells and `sg13g2_buf_1` and raises the wire capacitance by 10%. It is taken by an ECO on the frozen layouts, on a kit that the build derives from the installed one. Run 12 gave these figures on the lane of run 6 and the top of run 9, with slack from `signoff run --only timing` on the derived kit; [runs/eco.rst](runs/eco.rst) is the record.
+The foundry's late kit update bans the delay cells and `sg13g2_buf_1` and raises the wire capacitance by 10%. It is taken by an ECO on the frozen layouts, on a kit that the build derives from the installed one. Runs 12 (lane) and 13 (top) gave these figures on the lane of run 6 and the top of run 9, with slack from `signoff run --only timing` on the derived kit; [runs/eco.rst](runs/eco.rst) is the record.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
-| Setup and hold slack (sign-off timing) | 0 | +0.722 ns, +0.027 ns | +2.048 ns, +0.036 ns |
-| Standard cells changed by the ECO | at most 4% | 17, 0.041% | 17, 0.267% |
+| Setup and hold slack (sign-off timing) | 0 | +0.722 ns, +0.027 ns | +2.038 ns, +0.036 ns |
+| Standard cells changed by the ECO | at most 4% | 17, 0.041% | 19, 0.298% |
 | Hold-fixing cells | under 2% of area | 163, 0.26% | 141, 0.87% |
 | Banned cells | none | 0 | 0 |
 | Router violations, unrouted nets | 0 | 0, 0 | 0, 0 |
@@ -66,7 +66,7 @@ Open. Only the first is a sign-off miss, listed with its figure in `signoff/pend
 - The top's DRC treats the lanes as black boxes, and the kit's density rules were not run at either level: fill is left to the chip.
 - The top's scan stitch can put an early-clocked input register ahead of a normally clocked one, which cost one scan hop 22 hold buffers in run 7. Run 9 has 129 hold cells (0.80%).
 - The top's sign-off hold slack is +0.016 ns at the fast corner, against +0.030 ns in the flow's own timing.
-- The late kit ECO (run 12) passed sign-off's timing and frozen checks at both levels, but its whole sign-off was not run, nor the equivalence proof, scan flush and flat timing on its netlists.
+- The late kit ECO (runs 12 and 13) passed sign-off's timing and frozen checks at both levels, but its whole sign-off was not run, nor the equivalence proof, scan flush and flat timing on its netlists.
 
 ## Using the repository
 
