@@ -82,8 +82,11 @@ pins A and X), removes the fill, and repairs slew and capacitance, setup, and ho
 wires with the banned cells barred. Unchanged cells are locked while the legalizer places the new
 and resized ones, and a frozen cell that repair pushed aside goes back to its place first. The wires
 of every net whose pins or cells changed are torn up, and global and detailed routing run
-incrementally. Antenna repair, fill and the supply connections follow. The stage fails if the
-router leaves a violation or an unrouted net, or if a macro, lane, pin or the outline has moved.
+incrementally. At the top, the lane held in the database first takes the shapes of the ECO
+lane's abstract, and the top nets that run into them are torn up as well (run 13 below). Antenna
+repair, fill and the supply connections follow. The stage fails if the router leaves a violation,
+if the router's checker finds a marker on a signal net, if a net is unrouted, or if a macro, lane,
+pin or the outline has moved.
 It writes ``final.odb``, ``final.def``, ``final.v``, ``final_slow.spef``, ``final_typ.spef``,
 ``final_fast.spef`` and the GDS, and for the lane its LEF and Liberty views, one corner a session.
 
@@ -304,7 +307,7 @@ Not run or not checked
 ----------------------
 
 - Of sign-off, only the timing group, ``frozen`` and ``routing`` ran on the ECO levels. The lane's
-  routing check passed (6 of 6 items, ``build/signoff/lane_eco.routing``). TOP_ROUTING_RESULT Antenna, power, IR drop,
+  routing check passed (6 of 6 items, ``build/signoff/lane_eco.routing``). The top's routing check of run 13 had not ended when this was written. Antenna, power, IR drop,
   DRC, LVS, the equivalence and RTL proofs, gate simulation and the check of the lane's own run at
   the top were not run, nor were the project's equivalence proof, scan flush and flat timing on the
   ECO netlists.
