@@ -158,7 +158,7 @@ eco-replacement: $(ECO_LANE_FROZEN) eco-kit
 	$(call layout,lane,$$dir/lane_replaced,$(LANE_CPUS),scripts/check_cells.tcl,$(ECO_SETTINGS))
 
 # What CI runs of the ECO: the derived kit, its check and faults, both ECO stages and their checks
-eco-ci: eco-kit-check eco-kit-faults eco eco-faults eco-replacement
+eco-ci: eco-kit-check eco-kit-faults eco eco-faults eco-replacement eco-kit-timing
 
 # Timing, electrical, frozen, limits and routing groups of each ECO level, one at a time
 ECO_SIGNOFF_CHECKS ?= timing

@@ -306,13 +306,18 @@ lane's views), and their ``final.def`` and ``final.v`` are identical to those of
 Not run or not checked
 ----------------------
 
-- Of sign-off, only the timing group, ``frozen`` and ``routing`` ran on the ECO levels. The lane's
-  routing check passed (6 of 6 items, ``build/signoff/lane_eco.routing``). The top's routing check of run 13 had not ended when this was written. Antenna, power, IR drop,
-  DRC, LVS, the equivalence and RTL proofs, gate simulation and the check of the lane's own run at
-  the top were not run, nor were the project's equivalence proof, scan flush and flat timing on the
-  ECO netlists.
+- Of sign-off, only the timing group, ``frozen`` and ``routing`` ran on the ECO levels. Both
+  routing checks passed (6 of 6 items, ``build/signoff/lane_eco.routing`` and
+  ``top_eco.routing``). The top's took 52 minutes, and the 16 markers of its first tile size, each
+  on a single net, were gone at the second. Antenna, power, IR drop, DRC, LVS, the equivalence and
+  RTL proofs, gate simulation and the check of the lane's own run at the top were not run, nor were
+  the project's equivalence proof, scan flush and flat timing on the ECO netlists.
 - The replacement test puts ``sg13g2_buf_2`` back where it was, so it shows that every banned cell
   is replaced, but not a hold repair after a delay cell that held real hold margin.
 - The ECO lane's views are written the frozen flow's way, with 2 ohms a cut, so the top's timing
   of the lanes leaves out the cut resistance that the ECO's own timing now uses.
 - The stage's setup is 0.10 to 0.14 ns more pessimistic than sign-off's, for a reason not found.
+- The top's database holds the lane's old and new abstract shapes together, so the top is routed
+  against more metal than the ECO lane has. Sign-off checks it against the new abstract alone.
+- ``make eco-ci`` passed as one command on run 12's lane and run 13's top with the frozen layouts
+  taken as they were in ``build/``. CI itself has not run it.
