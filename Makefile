@@ -13,6 +13,7 @@ all: test
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
+-include flow/eco.mk
 -include tools/checks.mk
 -include flow/checks.mk
 
