@@ -98,7 +98,7 @@ Results
 
 The frozen figures come from the whole sign-off of runs 6 and 9. The ECO's timing figures come
 from ``signoff run signoff/lane_eco.toml --only timing`` on run 19 and the same for the top on run
-13 (``build/signoff/lane_eco.try`` and ``top_eco.try``), in which all eight timing checks passed at
+20 (``build/signoff/lane_eco.try`` and ``top_eco.try``), in which all eight timing checks passed at
 both levels. Cell counts and hold cells come from ``make eco-checks``, wire length from the
 router's report in each ECO log.
 
