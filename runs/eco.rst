@@ -321,3 +321,62 @@ Not run or not checked
   against more metal than the ECO lane has. Sign-off checks it against the new abstract alone.
 - ``make eco-ci`` passed as one command on run 19's lane and run 20's top with the frozen layouts
   taken as they were in ``build/``. CI itself has not run it.
+
+Run 21: the ECO of run 12
+-------------------------
+
+The closure rebuilt both frozen levels as run 12, so the ECO ran again on those layouts with the
+same scripts (``make eco`` with ``ECO_LANE_FROZEN`` and ``ECO_TOP_FROZEN`` cleared, since run 12 was
+already in ``build/``). Timing and the frozen check come from ``signoff run --only timing,frozen`` on
+each ECO level with the derived kit, cell figures from ``make eco-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane, run 12
+     - Lane, run 21
+     - Top, run 12
+     - Top, run 21
+   * - Setup slack, slow corner (sign-off)
+     - +1.050 ns
+     - +0.596 ns
+     - +1.464 ns
+     - +1.307 ns
+   * - Hold slack, fast corner (sign-off)
+     - +0.031 ns
+     - +0.031 ns
+     - +0.039 ns
+     - +0.033 ns
+   * - Standard cells
+     - 41,087
+     - 41,108
+     - 6,439
+     - 6,515
+   * - Cells changed (added, removed, resized)
+     -
+     - 32 (21, 0, 11), 0.078%
+     -
+     - 77 (76, 0, 1), 1.196%
+   * - Hold cells, share of standard-cell area
+     - 107, 0.17%
+     - 125, 0.20%
+     - 122, 0.68%
+     - 129, 0.71%
+   * - Banned cells
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Router violations, unrouted nets
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The frozen check passed at both levels: logic, pins, pin order and outline are kept, no macro or
+lane moved, and unchanged cells stayed where they were. Most of the top's added cells are antenna
+diodes beside the nets that run into the ECO lane's new shapes, which the stage tears up and routes
+again. The lane's setup slack fell by 0.45 ns, against 0.32 ns on the lane of run 6, and the worst
+path was not traced further. The whole sign-off of either ECO level, the power and
+IR checks, and the equivalence proof, scan flush and flat timing of the ECO netlists were not run.
