@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began, by engineers who had no part in it and worked from the requirements and the plan alone. Each fault below was shown with a concrete failing case. The plan was changed as the table says, and no requirement was eased. A second reading of the plan later added six cases (R2-1 to R2-6), and the first placement added one (P-1). The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the flow step that covers each case.
+The plan was reviewed before design work began, by engineers who had no part in it and worked from the requirements and the plan alone. Each fault below was shown with a concrete failing case. The plan was changed as the table says, and no requirement was eased. A second reading of the plan later added six cases (R2-1 to R2-6), the first placement added one (P-1), and a review of the area reduction of the lane, read against the requirements before its RTL was written, added four (R3-1 to R3-4). That reduction was built as run 13 and not adopted, so the fixes of R3-1 to R3-4 hold for its RTL and not for the repository's. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the flow step that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,7 @@ The plan was reviewed before design work began, by engineers who had no part in 
      - The stream and ring inputs have a minimum input delay of 0 ns. A register loaded straight from ``s_axis_tdata`` and clocked at the mean arrival of the tree misses hold at the fast corner by the clock's insertion delay, and padding all 228 stream and ring input bits with delay cells goes against DR-8.
      - medium
      - The clock tree clocks the registers that an input loads directly 0.6 ns ahead of the others, with no gate in between (``input_clock_advance`` in the top's flow settings). Sign-off takes these registers as an offset group of its timing with a written reason.
-     - Sign-off's hold timing at the fast corner in func with the port budgets, passed in run 9 (+0.016 ns worst hold). That layout predates the ring node's gap rule, which puts a gate between ``ring_in_valid`` and its registers
+     - Sign-off's hold timing at the fast corner in func with the port budgets: +0.039 ns worst hold in run 12, whose ring node keeps ``ring_in_valid`` and ``ring_in_data`` going straight into registers under its gap rule
    * - R2-6
      - The host sends COMMIT and then, before the next frame start, a register write meant for a later frame. If the write reaches the shadow registers before the frame start copies them, the next frame already runs with it, one frame early.
      - medium
@@ -102,3 +102,23 @@ The plan was reviewed before design work began, by engineers who had no part in 
      - medium
      - The ring domain gets two chains, which adds one scan port (27 chains in all).
      - The floorplan check, which counts each chain's flip-flops and clock domain after stitching
+   * - R3-1
+     - A write queue of 5 entries drops the sixth of six table writes that the lane testbench's ``queue`` run pushes as 18 back-to-back beats before any can leave, through ``accept = push & (~full | pop)``, which is the failure of R2-1 at the lane's ports. The interface sized the queue only against what the top can have started and gave no rule for a sender's reaction to ``cfg_busy``.
+     - low
+     - The attempt's queue has 6 entries, one more than the 5 writes that a search of the top's broadcast, the lane receiver and the queue found in flight, and its interface states the sender rule: an address beat captured at edge a needs ``cfg_busy`` 0 just after edge a - 6 or later, and address beats are at least 3 cycles apart. The repository's queue keeps 8 entries.
+     - Run 13's lane testbench ``queue``: six writes held behind a table write under continuous video, and rounds of six table writes sent back to back
+   * - R3-2
+     - With gains and coefficients stored reduced, the interface's statement that the copy holds the shadow value is untrue: after GAIN_R = 0xBC00 a read returns 0xBC00 while every lane holds 0x0000. Applied to TOE_BREAK, the reduction would turn 0x7C00 into 0x7BFF and send a channel saturated at 65504 to the log segment instead of the toe.
+     - low
+     - The attempt's interface says that the copy holds the value last written, not the committed one, and that the lanes store gains and coefficients in reduced form. The reduction sits at the write port of the gain and matrix registers only, and the curve registers are stored as written.
+     - Run 13's ``classes`` and lane ``matrix`` runs: gains and coefficients through every input class with both signs, bit for bit against the model. No run writes TOE_BREAK as 0x7C00
+   * - R3-3
+     - The savings of the value ranges and of the slope selection count only the flip-flops that go. The first adds a limiter on each of the 12 exponent sums, the second a load gate per curve.
+     - low
+     - The savings were measured by synthesis with each change taken out: 2,265 and 2,249 um2 with the added logic counted, against 1,700 and 3,050 um2 estimated.
+     - Synthesis and routing of the changed lane (run 13), in *Area reduction of the lane*
+   * - R3-4
+     - The area reduction said that entries narrower than 44 bits cannot hold a table write. Register writes never use address bits 11:8.
+     - low
+     - The attempt's entry holds one kind bit (table or not), the 12-bit address and 30 bits of data, 43 bits in all. A commit is a register entry with address bit 11 set.
+     - Run 13's lane testbench ``queue`` and ``bus``: table, register and commit writes through every entry, and writes to undefined addresses
