@@ -86,7 +86,7 @@ The views target reads each hand-off SDC back into the router with its layout an
 Frozen and ECO versions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO version is built on a kit derived from the PDK for the late kit update. The ECO figures below come from a development run of the ECO, whose layouts were built from another build of the frozen design than the frozen views beside them.
+The ECO version is built on a kit derived from the PDK for the late kit update. The figures below come from run 21, the ECO of the frozen layouts of run 12, and the views of both versions in this build are made from those layouts.
 
 .. list-table::
    :header-rows: 1
@@ -104,32 +104,32 @@ The ECO version is built on a kit derived from the PDK for the late kit update. 
    * - Banned cells in the layout
      - None
      - None, so none had to be replaced
-   * - Cells changed (development run)
+   * - Cells changed
      -
-     - Lane: 8 buffers added (7 ``sg13g2_buf_2``, 1 ``sg13g2_buf_4``) and 9 cells resized, 33 nets touched. Top: 13 buffers added (12 ``sg13g2_buf_2``, 1 ``sg13g2_buf_16``) and 4 cells resized, 33 nets touched
+     - Lane: 32 of 41,087 standard cells (21 added, 11 resized). Top: 77 of 6,439 (76 added, 65 of them antenna diodes, and 1 resized)
    * - Outline and macros
      -
      - The same (lane 1,276.8 x 1,156.68 um, top 2,957.84 x 2,366.27 um), no macro moved
    * - Pins and pin order
      -
-     - The same edges, layers and order at both levels, and the same positions at the lane. See below for the top's east edge
+     - The same edges, layers, order and positions at both levels: the pin files of the two versions are identical
 
-The ECO keeps the pins of the layout it starts from. The development ECO of the top started from a build whose ``m_axis_*`` pins sit 20.6 to 138.2 um further south on the east edge than those of the frozen top in this build, so its pin file differs there in position, not in order. Compare the two pin files before you take a later ECO.
-
-The ECO run's own timing of the derived kit, with its two-corner session, gave the figures below (development layouts).
+Sign-off's timing on the derived kit (``signoff run --only timing,frozen`` on each ECO level) gave the figures below, against the whole sign-off of the frozen layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Start of the ECO, setup / hold (ns)
+     - Frozen, setup / hold (ns)
      - ECO, setup / hold (ns)
    * - lane
-     - +0.581 / +0.018
-     - +0.579 / +0.029
+     - +1.050 / +0.031
+     - +0.596 / +0.031
    * - top
-     - +1.946 / -0.002
-     - +1.951 / +0.032
+     - +1.464 / +0.039
+     - +1.307 / +0.033
+
+The ECO levels have not had their whole sign-off. Their views are built and checked like the frozen ones, but DRC, LVS, IR drop and the equivalence proof of the ECO netlists were not run.
 
 Placement
 ---------

@@ -138,3 +138,34 @@ Not run or open
 - The frozen views' nominal extraction differs from the flow's ``final.spef`` in the last digits of
   some coupling capacitances.
 - The hand-off SDCs were not read by synthesis, nor run through sign-off's SDC check.
+
+Views of run 12 and its ECO
+---------------------------
+
+``make views`` was run again once the closure had rebuilt both levels as run 12 and the ECO had
+run on them (run 21). Every view of both versions was written and passed the view check, which
+failed on each of its planted faults. All 64 judged read-back comparisons agree with the flow's SDC
+within 0.1 ps. The pin files of the frozen and the ECO version are now identical at both levels,
+so the difference at the top's east edge noted above came only from the development ECO's other
+frozen build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Worst setup at slow, flow SDC / hand-off (ns)
+     - Worst hold at fast, flow SDC / hand-off (ns)
+   * - Frozen lane
+     - 0.6609 / 0.6609
+     - 0.0339 / 0.0339
+   * - Frozen top
+     - 1.2570 / 1.2570
+     - 0.0354 / 0.0354
+   * - ECO lane
+     - 0.4759 / 0.4759
+     - 0.0296 / 0.0296
+   * - ECO top
+     - 1.2015 / 1.2015
+     - 0.0311 / 0.0311
+
+These are the views target's own timing sessions with the flow's extraction, not sign-off's figures.
