@@ -61,7 +61,7 @@ signoff-top: top-final
 
 # Rebuild every level, run the whole sign-off and every own check, and fail if any of them fails
 SIGNOFF_STEPS := signoff-lane signoff-top own-checks own-checks-faults pin-contact scan-flush reset-check flat-timing \
-  equivalence equivalence-fault views
+  equivalence equivalence-fault eco eco-faults views
 
 signoff:
 	@failed=""; \

@@ -378,5 +378,11 @@ The frozen check passed at both levels: logic, pins, pin order and outline are k
 lane moved, and unchanged cells stayed where they were. Most of the top's added cells are antenna
 diodes beside the nets that run into the ECO lane's new shapes, which the stage tears up and routes
 again. The lane's setup slack fell by 0.45 ns, against 0.32 ns on the lane of run 6, and the worst
-path was not traced further. The whole sign-off of either ECO level, the power and
-IR checks, and the equivalence proof, scan flush and flat timing of the ECO netlists were not run.
+path was not traced further.
+
+The flat timing of the ECO top with its ECO lanes (``make flat-timing LANE_DIR=build/lane_eco
+TOP_DIR=build/top_eco``, with the ECO levels' netlists and their SPEF from the derived kit's
+extraction, and the installed cell Liberty, whose cells the ECO levels use unchanged) passed in both
+modes: setup +0.670 ns at the slow corner and hold +0.018 ns at the fast corner, between registers
+and with the ports. The whole sign-off of either ECO level, with its power, IR, DRC and LVS checks,
+and the equivalence proof and scan flush of the ECO netlists were not run.
