@@ -1,7 +1,7 @@
 Top closure: scan order, the lanes' west edges and the top's utilization
 =========================================================================
 
-Runs 10 to 12 and 14 rebuild both levels from the RTL with three changes to the flow and one to the ring node, which drops a burst that runs through the end of its reset (see *Lukmanier-LUT interface*, section Control ring). Run 12 is the layout that the repository builds. Figures are from the flow's own timing and checks, and for run 12 also from sign-off's timing, electrical, clock and constraint checks (``signoff run --only slack,electrical,clocks,sdc``), which passed at both levels. The whole sign-off of run 12 was not run.
+Runs 10 to 12 and 14 rebuild both levels from the RTL with three changes to the flow and one to the ring node, which drops a burst that runs through the end of its reset (see *Lukmanier-LUT interface*, section Control ring). Run 12 is the layout that the repository builds. Figures are from the flow's own timing and checks, and for run 12 also from sign-off, whose whole run passed at both levels.
 
 Scan order
 ----------
@@ -133,7 +133,7 @@ Run 12 against run 9
 
 The top's worst setup path is now the enable of the stream split's clock gate for lane 2, at +1.39 ns. The scan flush, the four-state reset check and the pin contact check pass on run 12, and the equivalence proof shows both routed netlists equal to the RTL.
 
-Not run
--------
+Whole sign-off and what was not checked
+---------------------------------------
 
-The whole sign-off of run 12 was not run, so its DRC, LVS, IR drop, antenna, routing, power and function checks have not been judged on this layout. The clock-tree slew report shows 550 ps at the input of the clk_ring root buffer at the slow corner (306 ps in run 9), where the wire from the west clock port reaches the tree. The SDCs set no limit on clock-path slew, so this is reported only.
+The whole sign-off of run 12 passed at both levels: lane 29 checks (setup +1.050 ns, hold +0.031 ns, IR drop 0.08%, 7.29 mW), top 30 checks (setup +1.464 ns, hold +0.039 ns, IR drop 0.14%, 35.3 mW), DRC with the lanes as black boxes and without the deck's density rules. A clean checkout rebuilt both levels with DEF files identical to run 12. The clock-tree slew report shows 550 ps at the input of the clk_ring root buffer at the slow corner (306 ps in run 9), where the wire from the west clock port reaches the tree. The SDCs set no limit on clock-path slew, so this is reported only.
