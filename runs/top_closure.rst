@@ -137,3 +137,12 @@ Whole sign-off and what was not checked
 ---------------------------------------
 
 The whole sign-off of run 12 passed at both levels: lane 29 checks (setup +1.050 ns, hold +0.031 ns, IR drop 0.08%, 7.29 mW), top 30 checks (setup +1.464 ns, hold +0.039 ns, IR drop 0.14%, 35.3 mW), DRC with the lanes as black boxes and without the deck's density rules. A clean checkout rebuilt both levels with DEF files identical to run 12. The clock-tree slew report shows 550 ps at the input of the clk_ring root buffer at the slow corner (306 ps in run 9), where the wire from the west clock port reaches the tree. The SDCs set no limit on clock-path slew, so this is reported only.
+
+Sign-off read on run 12::
+
+    figures: ... cell_area_um2=5.8611e+05 wire_length_um=1.7833e+06 power_mw=7.2869 period_ns=9.259 setup_slack_ns=1.0496 hold_slack_ns=0.030534 ...
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  drc          3 of 3 items passed, 6599 s
+            note: black boxes, not checked inside: lut_lane (passed in .../signoff/lane.full/report.json)
+            note: density was not checked
+    SIGNOFF PASS top: 30 passed; not applicable: frozen, rebuilt, faults, record
