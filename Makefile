@@ -43,34 +43,78 @@ bench-lane:
 
 test: model-test function-top function-lane
 
-# Whole sign-off of each level, the lane first, since the top's run reads the lane's verdict
-# Only SIGNOFF PASS passes here: an open item leaves the level unsigned.
+# Whole sign-off of each level and version
+# Only SIGNOFF PASS passes here: an open item leaves the level unsigned. The top's run judges the
+# lane's verdict only after its own checks, so both may start together, as long as the lane's run
+# ends first. Four runs side by side take 14 checks at a time with these job counts.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the run.
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LANE_JOBS ?= 3
 SIGNOFF_RECORD ?=
-signed_off = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(1).full | tee build/signoff/$(1).full.log; \
-  tail -n 1 build/signoff/$(1).full.log | grep -q '^SIGNOFF PASS'
+# $(call signed_off,CONFIGURATION,JOBS)
+signed_off = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_RECORD) --out build/signoff/$(1).full > build/signoff/$(1).full.log 2>&1; \
+  tail -n 1 build/signoff/$(1).full.log; tail -n 1 build/signoff/$(1).full.log | grep -q '^SIGNOFF PASS'
+
+.PHONY: signoff-lane-eco signoff-top-eco signoff-frozen signoff-eco signoff-views
 
 signoff-lane: lane-views
 	@mkdir -p build/signoff
-	@$(call signed_off,lane)
+	@$(call signed_off,lane,$(SIGNOFF_LANE_JOBS))
 
 signoff-top: top-final
 	@mkdir -p build/signoff
-	@$(call signed_off,top)
+	@$(call signed_off,top,$(SIGNOFF_JOBS))
 
-# Rebuild every level, run the whole sign-off and every own check, and fail if any of them fails
-SIGNOFF_STEPS := signoff-lane signoff-top own-checks own-checks-faults pin-contact scan-flush reset-check flat-timing \
-  equivalence equivalence-fault eco eco-faults views
+signoff-lane-eco: lane-eco-views
+	@mkdir -p build/signoff
+	@$(call signed_off,lane_eco,$(SIGNOFF_LANE_JOBS))
+
+signoff-top-eco: top-eco
+	@mkdir -p build/signoff
+	@$(call signed_off,top_eco,$(SIGNOFF_JOBS))
+
+# Rebuild every level of both versions, run the whole sign-off of each and every own check with its
+# planted faults, and fail if any of them fails
+# The steps run side by side in one make, so that each stage is built once. Checks that read a
+# sign-off's reports wait for it.
+SIGNOFF_FROZEN_STEPS := signoff-lane signoff-top own-checks own-checks-faults pin-contact scan-flush reset-check \
+  flat-timing equivalence equivalence-fault
+SIGNOFF_ECO_STEPS := signoff-lane-eco signoff-top-eco eco eco-faults eco-replacement eco-own-checks pin-contact-eco \
+  scan-flush-eco flat-timing-eco equivalence-eco signoff-views
+SIGNOFF_PARALLEL ?= 6
+SIGNOFF_LOG := build/signoff/make_signoff.log
+
+# The views' rules name the layouts as files, so they are made once both versions are built.
+signoff-views: lane-views top-final lane-eco-views top-eco
+	@$(MAKE) --no-print-directory views
+
+ifdef SIGNOFF_ORDER
+own-checks own-checks-faults: | signoff-lane signoff-top
+eco-own-checks: | signoff-lane-eco signoff-top-eco
+endif
+
+# $(call sign_off_steps,STEPS)
+sign_off_steps = mkdir -p build/signoff; start=$$(date +%s); \
+  echo "signoff: $(1)"; \
+  $(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) SIGNOFF_ORDER=1 $(1) 2>&1 | tee $(SIGNOFF_LOG); \
+  status=$${PIPESTATUS[0]}; \
+  failed=$$(grep -oE '\*\*\* \[[^]]*\] Error' $(SIGNOFF_LOG) | sed -E 's/.*: ([^]]*)\] Error/\1/' | sort -u | tr '\n' ' '); \
+  echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+  for level in lane top lane_eco top_eco; do \
+    if [ -n "$$(find build/signoff -maxdepth 1 -name $$level.full.log -newermt @$$start)" ]; then \
+      echo "signoff: $$level: $$(tail -n 1 build/signoff/$$level.full.log)"; fi; \
+  done; \
+  if [ $$status -ne 0 ] || [ -n "$$failed" ]; then echo "signoff: failed: $${failed:-make exit $$status}"; exit 1; fi; \
+  echo "signoff: every step passed"
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	@$(call sign_off_steps,$(SIGNOFF_FROZEN_STEPS) $(SIGNOFF_ECO_STEPS))
+
+signoff-frozen:
+	@$(call sign_off_steps,$(SIGNOFF_FROZEN_STEPS))
+
+signoff-eco:
+	@$(call sign_off_steps,$(SIGNOFF_ECO_STEPS))
 
 clean:
 	rm -rf build/*

@@ -1,6 +1,7 @@
 # Scan flush, reset check and flat timing
 
 CHECKS_DIR := build/checks
+CHECKS_ECO_DIR := build/checks_eco
 CHECK_CPUS ?= 8-10
 CHECK_THREADS ?= 3
 CHECK_TIMEOUT ?= 900
@@ -8,7 +9,7 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog
 
-.PHONY: scan-flush scan-flush-lane scan-flush-top reset-check flat-timing
+.PHONY: scan-flush scan-flush-lane scan-flush-top reset-check flat-timing scan-flush-eco flat-timing-eco
 
 # Flush every chain of one routed level
 # $(call flush,LEVEL,OPTIONS,NETLIST,FOLDER)
@@ -17,14 +18,19 @@ flush = dir=$(if $(4),$(4),$(CHECKS_DIR)/scan/$(1)); rm -rf $$dir; \
   timeout $(CHECK_TIMEOUT) $(call simulate,$$dir/files.f,scan_flush_tb,$(CHECK_CPUS)) 2>&1 | tee $$dir/simulation.log; \
   $(PYTHON) scripts/scan_flush.py judge --out $$dir --log $$dir/simulation.log --status $${PIPESTATUS[0]}
 
-scan-flush-lane:
+scan-flush-lane: lane-final
 	@$(call flush,lane)
 
 # The top's netlist holds the lanes as blocks, so each lane is modelled by its flushed chain lengths.
-scan-flush-top: scan-flush-lane
+scan-flush-top: scan-flush-lane top-final
 	@$(call flush,top,--block $(CHECKS_DIR)/scan/lane/chains.json)
 
 scan-flush: scan-flush-top
+
+# Flush the ECO levels' chains too, after the frozen levels', which use the same cores
+scan-flush-eco: lane-eco top-eco | scan-flush
+	@$(call flush,lane,,$(LANE_ECO_DIR)/final.v,$(CHECKS_ECO_DIR)/scan/lane)
+	@$(call flush,top,--block $(CHECKS_ECO_DIR)/scan/lane/chains.json,$(TOP_ECO_DIR)/final.v,$(CHECKS_ECO_DIR)/scan/top)
 
 # Hold both resets for their minimum length and look for unknown controls and registers
 reset-check:
@@ -39,16 +45,23 @@ reset-check:
 # Setup is judged at the slow corner, hold at both.
 FLAT_SESSIONS := slow:func slow:shift fast:func fast:shift
 
-flat-timing:
-	@mkdir -p $(CHECKS_DIR)/flat; status=0; \
-	for session in $(FLAT_SESSIONS); do \
-	  corner=$${session%:*}; mode=$${session#*:}; log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
-	  echo "flat-timing: $$mode mode at the $$corner corner, log in $$log"; \
-	  timeout $(CHECK_TIMEOUT) $(call time_flat,$$corner,$$mode,$(CHECK_CPUS)) > $$log 2>&1; result=$$?; \
-	  grep -E '^flat-timing .*: (setup|hold|lanes|PASS|FAIL)' $$log; \
-	  if [ $$result -ne 0 ] || ! grep -q "^flat-timing $$mode $$corner: PASS" $$log; then \
-	    echo "flat-timing: $$mode $$corner failed (exit $$result)"; status=1; \
-	  fi; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; \
-	exit $$status
+# $(call flat_check,LANE_DIR,TOP_DIR,OUT)
+flat_check = mkdir -p $(3); status=0; \
+  for session in $(FLAT_SESSIONS); do \
+    corner=$${session%:*}; mode=$${session/*:/}; log=$(3)/$${mode}_$$corner.log; \
+    echo "flat-timing: $$mode mode at the $$corner corner, log in $$log"; \
+    timeout $(CHECK_TIMEOUT) $(call time_flat,$$corner,$$mode,$(CHECK_CPUS),$(1),$(2)) > $$log 2>&1; result=$$?; \
+    grep -E '^flat-timing .*: (setup|hold|lanes|PASS|FAIL)' $$log; \
+    if [ $$result -ne 0 ] || ! grep -q "^flat-timing $$mode $$corner: PASS" $$log; then \
+      echo "flat-timing: $$mode $$corner failed (exit $$result)"; status=1; \
+    fi; \
+  done; \
+  if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; \
+  exit $$status
+
+flat-timing: lane-final top-final
+	@$(call flat_check,$(LANE_DIR),$(TOP_DIR),$(CHECKS_DIR)/flat)
+
+# The ECO top with the ECO lanes, whose extraction used the derived kit's rules
+flat-timing-eco: lane-eco top-eco | flat-timing
+	@$(call flat_check,$(LANE_ECO_DIR),$(TOP_ECO_DIR),$(CHECKS_ECO_DIR)/flat)

@@ -35,6 +35,7 @@ stage = flow/run_stage.sh $(1)/$(2).stamp $(1)/$(2).log
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-route lane-final lane-views lane-units lane-growth
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-route top-final top-views
 .PHONY: lane-abstract flow-check flow-own-checks own-checks own-checks-faults pin-contact pictures flow-early flow-slack flow-ci flow-clean
+.PHONY: eco-own-checks pin-contact-eco
 
 # Lane
 lane-synth:
@@ -170,11 +171,29 @@ own-checks: flow-own-checks
 	$(PYTHON) scripts/check_em.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	  lane $(LANE_DIR)/final.def build/signoff/lane.full top $(TOP_DIR)/final.def build/signoff/top.full
 
+# The same own checks of both ECO levels on the derived kit
+# Cells, hold share and changes are counted by eco-checks.
+eco-own-checks: lane-eco top-eco
+	@status=0; \
+	for level in lane top; do \
+	  $(call layout,$$level,build/$${level}_eco,$(LANE_CPUS),scripts/check_clock.tcl,$(ECO_SETTINGS)) || status=1; \
+	  for mode in func shift; do \
+	    $(call layout,$$level,build/$${level}_eco,$(LANE_CPUS),scripts/check_clock_slew.tcl,$(ECO_SETTINGS) CHECK_MODE=$$mode STAGE_CORNERS="$(CORNERS)") || status=1; \
+	  done; \
+	done; \
+	$(PYTHON) scripts/check_topmetal2.py lane $(LANE_ECO_DIR)/final.gds top $(TOP_ECO_DIR)/final.gds || status=1; \
+	$(PYTHON) scripts/check_em.py $(ECO_KIT)/sg13g2_tech.lef \
+	  lane $(LANE_ECO_DIR)/final.def build/signoff/lane_eco.full top $(TOP_ECO_DIR)/final.def build/signoff/top_eco.full || status=1; \
+	exit $$status
+
 # Contact of the top's metal with every connected lane pin
 # Sign-off's LVS and routing checks passed run 7, whose top left eleven lane pins without metal. The
 # check also takes the top's metal off one connected pin and fails unless it then finds that pin open.
 pin-contact: top-final
 	$(PYTHON) scripts/check_pin_contact.py $(TOP_DIR)/final.gds $(TOP_DIR)/final.def lut_top lut_lane
+
+pin-contact-eco: top-eco
+	$(PYTHON) scripts/check_pin_contact.py $(TOP_ECO_DIR)/final.gds $(TOP_ECO_DIR)/final.def lut_top lut_lane
 
 # Plant a fault for each new own check and see the check fail on it
 FAULTS_DIR := build/faults
