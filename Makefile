@@ -47,31 +47,34 @@ test: model-test function-top function-lane
 # Only SIGNOFF PASS passes here: an open item leaves the level unsigned. The top's run judges the
 # lane's verdict only after its own checks, so both may start together, as long as the lane's run
 # ends first. Four runs side by side take 14 checks at a time with these job counts.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv from the run.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the frozen levels' runs, and
+# SIGNOFF_ECO_RECORD=--record from the ECO levels' runs. A run without it compares its figures with
+# the recorded ones.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LANE_JOBS ?= 3
 SIGNOFF_RECORD ?=
-# $(call signed_off,CONFIGURATION,JOBS)
-signed_off = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_RECORD) --out build/signoff/$(1).full > build/signoff/$(1).full.log 2>&1; \
+SIGNOFF_ECO_RECORD ?=
+# $(call signed_off,CONFIGURATION,JOBS,RECORD)
+signed_off = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(3) --out build/signoff/$(1).full > build/signoff/$(1).full.log 2>&1; \
   tail -n 1 build/signoff/$(1).full.log; tail -n 1 build/signoff/$(1).full.log | grep -q '^SIGNOFF PASS'
 
 .PHONY: signoff-lane-eco signoff-top-eco signoff-frozen signoff-eco signoff-views
 
 signoff-lane: lane-views
 	@mkdir -p build/signoff
-	@$(call signed_off,lane,$(SIGNOFF_LANE_JOBS))
+	@$(call signed_off,lane,$(SIGNOFF_LANE_JOBS),$(SIGNOFF_RECORD))
 
 signoff-top: top-final
 	@mkdir -p build/signoff
-	@$(call signed_off,top,$(SIGNOFF_JOBS))
+	@$(call signed_off,top,$(SIGNOFF_JOBS),$(SIGNOFF_RECORD))
 
 signoff-lane-eco: lane-eco-views
 	@mkdir -p build/signoff
-	@$(call signed_off,lane_eco,$(SIGNOFF_LANE_JOBS))
+	@$(call signed_off,lane_eco,$(SIGNOFF_LANE_JOBS),$(SIGNOFF_ECO_RECORD))
 
 signoff-top-eco: top-eco
 	@mkdir -p build/signoff
-	@$(call signed_off,top_eco,$(SIGNOFF_JOBS))
+	@$(call signed_off,top_eco,$(SIGNOFF_JOBS),$(SIGNOFF_ECO_RECORD))
 
 # Rebuild every level of both versions, run the whole sign-off of each and every own check with its
 # planted faults, and fail if any of them fails
