@@ -44,18 +44,20 @@ bench-lane:
 test: model-test function-top function-lane
 
 # Whole sign-off of each level and version
-# Only SIGNOFF PASS passes here: an open item leaves the level unsigned. The top's run judges the
-# lane's verdict only after its own checks, so both may start together, as long as the lane's run
-# ends first. Four runs side by side take 14 checks at a time with these job counts.
+# Only SIGNOFF PASS passes here: an open item leaves the level unsigned.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the frozen levels' runs, and
 # SIGNOFF_ECO_RECORD=--record from the ECO levels' runs. A run without it compares its figures with
-# the recorded ones.
-SIGNOFF_JOBS ?= 4
+# the recorded ones. SIGNOFF_RELEASE=--release runs each level with the release bars.
+SIGNOFF_JOBS ?= 6
 SIGNOFF_LANE_JOBS ?= 3
 SIGNOFF_RECORD ?=
 SIGNOFF_ECO_RECORD ?=
-# $(call signed_off,CONFIGURATION,JOBS,RECORD)
-signed_off = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(3) --out build/signoff/$(1).full > build/signoff/$(1).full.log 2>&1; \
+SIGNOFF_RELEASE ?=
+# The tops' runs take turns. Each top's run held up to 25 GB during LVS, and two side by side used
+# the machine's 48 GB and went into swap.
+SIGNOFF_TOP_LOCK := build/signoff/top.lock
+# $(call signed_off,CONFIGURATION,JOBS,RECORD,LOCK)
+signed_off = $(if $(4),flock $(4)) $(SIGNOFF) run signoff/$(1).toml -j $(2) $(3) $(SIGNOFF_RELEASE) --out build/signoff/$(1).full > build/signoff/$(1).full.log 2>&1; \
   tail -n 1 build/signoff/$(1).full.log; tail -n 1 build/signoff/$(1).full.log | grep -q '^SIGNOFF PASS'
 
 .PHONY: signoff-lane-eco signoff-top-eco signoff-frozen signoff-eco signoff-views
@@ -66,7 +68,7 @@ signoff-lane: lane-views
 
 signoff-top: top-final
 	@mkdir -p build/signoff
-	@$(call signed_off,top,$(SIGNOFF_JOBS),$(SIGNOFF_RECORD))
+	@$(call signed_off,top,$(SIGNOFF_JOBS),$(SIGNOFF_RECORD),$(SIGNOFF_TOP_LOCK))
 
 signoff-lane-eco: lane-eco-views
 	@mkdir -p build/signoff
@@ -74,7 +76,7 @@ signoff-lane-eco: lane-eco-views
 
 signoff-top-eco: top-eco
 	@mkdir -p build/signoff
-	@$(call signed_off,top_eco,$(SIGNOFF_JOBS),$(SIGNOFF_ECO_RECORD))
+	@$(call signed_off,top_eco,$(SIGNOFF_JOBS),$(SIGNOFF_ECO_RECORD),$(SIGNOFF_TOP_LOCK))
 
 # Rebuild every level of both versions, run the whole sign-off of each and every own check with its
 # planted faults, and fail if any of them fails
@@ -91,7 +93,12 @@ SIGNOFF_LOG := build/signoff/make_signoff.log
 signoff-views: lane-views top-final lane-eco-views top-eco
 	@$(MAKE) --no-print-directory views
 
+# A top's run starts once its lane's run has passed, since its DRC and LVS take the lanes as black
+# boxes only then. Started beside the lanes' runs, the tops' DRC read the lanes' shapes too (92 MB
+# of GDS in place of 62), its decks grew to 23 GB each, and one was killed for want of memory.
 ifdef SIGNOFF_ORDER
+signoff-top: | signoff-lane
+signoff-top-eco: | signoff-lane-eco
 own-checks own-checks-faults: | signoff-lane signoff-top
 eco-own-checks: | signoff-lane-eco signoff-top-eco
 endif
@@ -101,7 +108,7 @@ sign_off_steps = mkdir -p build/signoff; start=$$(date +%s); \
   echo "signoff: $(1)"; \
   $(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) SIGNOFF_ORDER=1 $(1) 2>&1 | tee $(SIGNOFF_LOG); \
   status=$${PIPESTATUS[0]}; \
-  failed=$$(grep -oE '\*\*\* \[[^]]*\] Error' $(SIGNOFF_LOG) | sed -E 's/.*: ([^]]*)\] Error/\1/' | sort -u | tr '\n' ' '); \
+  failed=$$(grep -oE '\*\*\* \[[^]]*\]' $(SIGNOFF_LOG) | sed -E 's/.*: ([^]]*)\]/\1/' | sort -u | tr '\n' ' '); \
   echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
   for level in lane top lane_eco top_eco; do \
     if [ -n "$$(find build/signoff -maxdepth 1 -name $$level.full.log -newermt @$$start)" ]; then \
