@@ -114,7 +114,8 @@ The ECO version is built on a kit derived from the PDK for the late kit update. 
      -
      - The same edges, layers, order and positions at both levels: the pin files of the two versions are identical
 
-Sign-off's timing on the derived kit (``signoff run --only timing,frozen`` on each ECO level) gave the figures below, against the whole sign-off of the frozen layouts.
+The whole sign-off of each level, the ECO levels on the derived kit, gave the figures below (run 22,
+the release run, whose layouts are those of runs 12 and 21).
 
 .. list-table::
    :header-rows: 1
@@ -122,14 +123,23 @@ Sign-off's timing on the derived kit (``signoff run --only timing,frozen`` on ea
    * - Level
      - Frozen, setup / hold (ns)
      - ECO, setup / hold (ns)
+     - Frozen, power (mW)
+     - ECO, power (mW)
    * - lane
      - +1.050 / +0.031
      - +0.596 / +0.031
+     - 7.29
+     - 7.51
    * - top
      - +1.464 / +0.039
      - +1.307 / +0.033
+     - 35.29
+     - 36.39
 
-The ECO levels have not had their whole sign-off. Their views are built and checked like the frozen ones, but DRC, LVS, IR drop and the equivalence proof of the ECO netlists were not run.
+Power is at the typical corner with the testbench's workload, and the top's includes its four
+lanes. Both versions of both levels say SIGNOFF PASS, with DRC and LVS clean (the lanes as black
+boxes at the top, each signed off on its own), and the routed netlists of both versions are proved
+equal to the RTL.
 
 Placement
 ---------

@@ -380,9 +380,98 @@ diodes beside the nets that run into the ECO lane's new shapes, which the stage 
 again. The lane's setup slack fell by 0.45 ns, against 0.32 ns on the lane of run 6, and the worst
 path was not traced further.
 
-The flat timing of the ECO top with its ECO lanes (``make flat-timing LANE_DIR=build/lane_eco
-TOP_DIR=build/top_eco``, with the ECO levels' netlists and their SPEF from the derived kit's
-extraction, and the installed cell Liberty, whose cells the ECO levels use unchanged) passed in both
-modes: setup +0.670 ns at the slow corner and hold +0.018 ns at the fast corner, between registers
-and with the ports. The whole sign-off of either ECO level, with its power, IR, DRC and LVS checks,
-and the equivalence proof and scan flush of the ECO netlists were not run.
+The flat timing of the ECO top with its ECO lanes (``make flat-timing-eco``, with the ECO levels'
+netlists and their SPEF from the derived kit's extraction, and the installed cell Liberty, whose
+cells the ECO levels use unchanged) passed in both modes: setup +0.670 ns at the slow corner and
+hold +0.018 ns at the fast corner, between registers and with the ports.
+
+Whole sign-off of run 21
+------------------------
+
+The release run (run 22 in the table, see `Release 1.0 <release.rst>`_) rebuilt both versions from a
+clean checkout and wrote the same DEF files and netlists as runs 12 and 21. Its whole sign-off of
+each ECO level, on the derived kit, gave the figures below. The frozen figures are from the whole
+sign-off of the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane, frozen
+     - Lane, ECO
+     - Top, frozen
+     - Top, ECO
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup slack, slow corner
+     - +1.050 ns
+     - +0.596 ns
+     - +1.464 ns
+     - +1.307 ns
+   * - Hold slack, fast corner
+     - +0.031 ns
+     - +0.031 ns
+     - +0.039 ns
+     - +0.033 ns
+   * - Cells changed by the ECO
+     -
+     - 32, 0.078%
+     -
+     - 77, 1.196%
+   * - Hold cells, share of standard-cell area
+     - 107, 0.17%
+     - 125, 0.20%
+     - 122, 0.68%
+     - 129, 0.71%
+   * - Wire length
+     - 1,783,349 um
+     - 1,783,647 um
+     - 1,576,256 um
+     - 1,564,896 um
+   * - Wire capacitance, slow corner
+     - 320.4 pF
+     - 352.7 pF
+     - 254.9 pF
+     - 280.3 pF
+   * - Power, typical corner (switching)
+     - 7.29 mW (2.18 mW)
+     - 7.51 mW (2.41 mW)
+     - 35.29 mW (1.94 mW)
+     - 36.39 mW (2.13 mW)
+   * - Static IR drop
+     - 0.078%
+     - 0.083%
+     - 0.138%
+     - 0.146%
+
+The lane's wire capacitance rose by 10.1% and its switching power by 10.3%, while its wire length
+stayed within 300 um. The ECO's reroute of 84 nets explains the small change in length. The top's
+own wire capacitance rose by 10.0% and its power by 1.10 mW, of which 0.91 mW is its four ECO
+lanes. Its wire length fell by 11,360 um (0.7%). Only the nets that the ECO tore up and routed again
+can account for it, but which of them got shorter was not traced. The top's power includes its
+lanes. Sign-off's
+equivalence check of the ECO lane compares 12,134 points and settles 578 of them, in the
+interpolation's products, by 20,000 random cycles only. The project's own proof of the ECO netlists
+(``make equivalence-eco``) is complete at both levels.
+
+What the raised capacitance did to the worst paths of run 12
+------------------------------------------------------------
+
+The lane's worst setup path is the same in both versions, from
+``u_front_end.g_balance[0].u_balance.out_mantissa[3]`` to
+``u_front_end.g_matrix[2].u_row.g_term[0].product_l3[11]``, a chain of 40 cells through the
+colour matrix's multiplier. Its slack fell from +1.109 to +0.596 ns. Every stage is slower by 4 to
+10%, because each drives mostly wire (the launching register's load grew from 42.4 to 46.5 fF).
+Of the 0.51 ns, 0.48 ns is the data path itself, and the launching clock arrives 0.10 ns later
+while the capturing clock gains back 0.06 ns. In the frozen
+lane a reset recovery path (from ``rst_pix_n``, +1.050 ns) was worst, with the multiplier 0.06 ns
+behind. The ECO repaired nothing on this path, since it still meets timing.
+
+At the top the worst setup end is the enable of the clock gate of lane 2 in the stream split,
+from ``s_axis_tvalid``. It fell from +1.464 to +1.307 ns, a 0.16 ns loss on a wire that crosses the
+west strip. Hold moved by 0.006 ns at most at either level, since the clock wires slow down with the
+data wires. The worst hold end of the lane is a port register (``px_out_data``) at +0.031 ns in
+both versions, and at the top a FIFO entry fed from the ring node (+0.039 and +0.034 ns).

@@ -6,64 +6,58 @@ Lukmanier-LUT is the colour pipeline of a cinema camera's monitor output, betwee
 
 ## Targets and results
 
-The figures come from run 12, which the flow of commit 0d270a5 built and which later commits rebuild unchanged ([runs/](runs/README.rst) holds every run and its record). Timing, IR drop, coverage and mutants come from the whole sign-off of each level, limits and routing from the flow's own checks on the same layouts, and bench figures from the sign-off bench. Misses are marked open.
+The candidate for release 1.0 is the frozen layout of run 12 and its late kit ECO, run 21. Run 22 rebuilt both from a clean checkout of commit ce4cd26 with `make signoff`, with DEF files and netlists identical to runs 12 and 21, and ran the whole sign-off of every level ([runs/release.rst](runs/release.rst); [runs/](runs/README.rst) holds every run and its record). Timing, IR drop, power, coverage and mutants come from that whole sign-off, limits and routing from the flow's own checks on the same layouts, and bench figures from the sign-off bench. Misses are marked open.
 
-| Target | Limit | Lane | Top | Run |
-|---|---|---|---|---|
-| Pixel clock, slow corner, 5% OCV (sign-off) | 9.259 ns | setup +1.050 ns, hold +0.031 ns | setup +1.464 ns, hold +0.039 ns | 12 |
-| Flat timing of the top with the routed lanes | 0 | | setup +0.806 ns, hold +0.032 ns | 12 |
-| Throughput (testbench) | 432 Mpixel/s | 432.2 Mpixel/s | | bench |
-| Latency (testbench) | at most 24 cycles | 23 cycles | | bench |
-| Table load in blanking (testbench) | 800 us | 164.1 us | | bench |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 97.2% | 12 |
-| Mutants caught (all, control) | 85%, 70% | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 | 12 |
-| Utilization | 64% | 81.7%, open (best attempt 78.1%) | 62.3% of its placeable rows | 12, 13 |
-| Outline | at most 7.0 mm2 | 1276.8 x 1156.68 um | 2957.84 x 2366.27 um, 6.999 mm2 | 12 |
-| Hold-fixing cells | under 2% of area | 107, 0.17% | 122, 0.68% | 12 |
-| Delay cells, sg13g2_buf_1 | few, none | 0, 0 | 0, 0 | 12 |
-| Router violations, and faults the router leaves uncounted | 0 | 0, 0 | 0, 0 | 12 |
-| Register clock edges, typical corner | 150 ps | 74 ps | 76 ps | 12 |
-| Worst clock-tree edge, slow corner (no limit set) | | 173 ps | 550 ps | 12 |
-| Static IR drop (sign-off) | 2.0% lane, 1.0% top | 0.08% | 0.14% | 12 |
-| Scan chains, and hops against the clock order | at most 1,000 flip-flops, none | 6 of 601 to 605, 0 | 505, 666, 665, 0 | 12 |
-| Connected lane pins reached by the top's metal (`make pin-contact`) | all | | 471 of 471 | 12 |
-| Routed netlist equal to the RTL (equivalence proof) | | proved | proved | 12 |
+The late kit update bans the delay cells and `sg13g2_buf_1` and raises the wire capacitance by 10%. It is taken by an ECO on the frozen layouts, on a kit that the build derives from the installed one ([runs/eco.rst](runs/eco.rst)). The ECO columns are timed and signed off on the derived kit.
+
+| Target | Limit | Lane | Lane, ECO | Top | Top, ECO |
+|---|---|---|---|---|---|
+| Pixel clock, slow corner, 5% OCV (sign-off) | 9.259 ns | setup +1.050 ns, hold +0.031 ns | setup +0.596 ns, hold +0.031 ns | setup +1.464 ns, hold +0.039 ns | setup +1.307 ns, hold +0.033 ns |
+| Flat timing of the top with the routed lanes | 0 | | | setup +0.806 ns, hold +0.032 ns | setup +0.670 ns, hold +0.018 ns |
+| Throughput (testbench) | 432 Mpixel/s | 432.2 Mpixel/s | same RTL | | |
+| Latency (testbench) | at most 24 cycles | 23 cycles | same RTL | | |
+| Table load in blanking (testbench) | 800 us | 164.1 us | same RTL | | |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 97.2% | 100%, 97.2% |
+| Mutants caught (all, control) | 85%, 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| Utilization | 64% | 81.7%, open (best attempt 78.1%) | 81.7%, open | 62.3% of its placeable rows | 62.4% |
+| Outline | at most 7.0 mm2 | 1276.8 x 1156.68 um | the same | 2957.84 x 2366.27 um, 6.999 mm2 | the same |
+| Standard cells changed by the ECO | at most 4% | | 32, 0.078% | | 77, 1.196% |
+| Hold-fixing cells | under 2% of area | 107, 0.17% | 125, 0.20% | 122, 0.68% | 129, 0.71% |
+| Delay cells, sg13g2_buf_1 | few, none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Router violations, and faults the router leaves uncounted | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Register clock edges, typical corner | 150 ps | 74 ps | 76 ps | 76 ps | 84 ps |
+| Worst clock-tree edge, slow corner (no limit set) | | 173 ps | 185 ps | 550 ps | 602 ps |
+| Static IR drop (sign-off) | 2.0% lane, 1.0% top | 0.078% | 0.083% | 0.138% | 0.146% |
+| Power, typical corner (sign-off) | | 7.29 mW | 7.51 mW | 35.29 mW | 36.39 mW |
+| Scan chains, and hops against the clock order | at most 1,000 flip-flops, none | 6 of 601 to 605, 0 | the same, flushed | 505, 666, 665, 0 | the same, flushed |
+| Connected lane pins reached by the top's metal (`make pin-contact`) | all | | | 471 of 471 | 471 of 471 |
+| Routed netlist equal to the RTL (equivalence proof) | | proved | proved | proved | proved |
 
 The lane's utilization is its standard-cell area over its core less the macros and their halos. The top's is its routed standard-cell area, fill left out, over its placeable area, which is every row that takes cells: the east region, the west strip and the channel's rows. Its floorplan sizes the east region for 64% of that, and the cell check holds the result between 62% and 66%. The rest of the top outside the lanes, 811,570 um2 without rows, is reported beside it.
 
 ### Whole sign-off
 
-`signoff run` ran whole on the lane and then the top of run 12, with the lock compared and the figures written to `runs/signoff.csv` (reports in `build/signoff/lane.full` and `build/signoff/top.full` of that build).
-
-| Level | Verdict | What failed |
+| Level | Verdict in run 22 | `signoff run --release` |
 |---|---|---|
-| lane | SIGNOFF PASS, 29 checks passed | nothing; IR drop 0.08%, power 7.29 mW, DRC and LVS clean, the deck's density rules not run |
-| top | SIGNOFF PASS, 30 checks passed | nothing; IR drop 0.14%, power 35.3 mW, DRC (lanes as black boxes, each passed in its own run) and LVS clean, the deck's density rules not run |
+| lane | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS |
+| lane after the ECO | SIGNOFF PASS, 30 checks passed | LANE_ECO_REL |
+| top | SIGNOFF PASS, 31 checks passed (second attempt) | not run |
+| top after the ECO | SIGNOFF PASS, 31 checks passed (second attempt) | not run |
 
-### Late kit ECO
-
-The foundry's late kit update bans the delay cells and `sg13g2_buf_1` and raises the wire capacitance by 10%. It is taken by an ECO on the frozen layouts, on a kit that the build derives from the installed one ([runs/eco.rst](runs/eco.rst) is the record). Run 21 is that ECO of the layouts of run 12, with slack from `signoff run --only timing,frozen` on the derived kit, in which the frozen check (logic, pins, pin order and outline kept) passed at both levels.
-
-| Target | Limit | Lane | Top |
-|---|---|---|---|
-| Setup and hold slack (sign-off timing, derived kit) | 0 | +0.596 ns, +0.031 ns | +1.307 ns, +0.033 ns |
-| Standard cells changed by the ECO | at most 4% | 32, 0.078% | 77, 1.196% |
-| Hold-fixing cells | under 2% of area | 125, 0.20% | 129, 0.71% |
-| Banned cells | none | 0 | 0 |
-| Router violations, unrouted nets | 0 | 0, 0 | 0, 0 |
-| Flat timing of the ECO top with the ECO lanes | 0 | | setup +0.670 ns, hold +0.018 ns |
+DRC and LVS are clean at every level, with the lanes as black boxes at the top, each passed in its own run. The deck's density rules were not run. In run 22 both tops' runs first failed when they ran beside the lanes' and ran out of memory; they passed when run again in the same checkout (see the release record).
 
 ## What is closed and what is open
 
-Closed: the interface specification, the bit-exact reference model, the RTL of both levels (frozen, see the design specification, section RTL freeze, with the ring node's rule after a reset taken since), the testbench, the flow of both levels at full size from synthesis through routing to GDS, the equivalence proof of both routed netlists, flat timing, and the own checks for scan flush and chain order, the four-state reset check, hold-cell share, banned cells, utilization, clock skew and insertion delay, clock-tree slew, TopMetal2, electromigration and the lanes' pin contact. Each of these was seen to fail on a planted fault (`make own-checks-faults`, `make pin-contact`). Both levels of run 12 pass their whole sign-off. The ring node takes no word of a burst that runs through the end of its reset, the top's cells keep a site from the lanes' edges, the scan chains run from late-clocked to early-clocked flip-flops, and the top is sized for 64% of its placeable rows. The late kit is derived and checked, the ECO stage runs at both levels, and `make views` builds the hand-off views of both versions.
+Closed: the interface specification, the bit-exact reference model, the RTL of both levels (frozen, see the design specification, section RTL freeze, with the ring node's rule after a reset taken since), the testbench, the flow of both levels at full size from synthesis through routing to GDS, the late kit ECO of both levels on the derived kit, the equivalence proof of all four routed netlists, flat timing of both versions, the hand-off views of both versions, and the own checks for scan flush and chain order, the four-state reset check, hold-cell share, banned cells, the ECO's change count, utilization, clock skew and insertion delay, clock-tree slew, TopMetal2, electromigration and the lanes' pin contact. Each of these was seen to fail on a planted fault (`make own-checks-faults`, `make pin-contact`, `make eco-faults`, `make views`).
 
 Open. The first is a sign-off miss, listed with its figure in `signoff/pending`; the rest are known limits and work not done:
 
 - The lane's utilization is 81.7% against the specification's 64%. Three attempts missed it: the floorplan (run 15, the largest lane that the 7.0 mm2 die allows, 81.0%), the implementation (run 16, 80.6%) and the RTL (run 13, 78.1%, the best). None of them was adopted, and the layouts of run 12 keep the RTL and settings of run 6. What limits the lane is its logic: the synthesized cells alone fill 68.4% of its core. The records are `runs/lane_floorplan.rst`, `runs/lane_area.rst` and `runs/lane_rtl_area.rst`, and the design specification gives the area by unit.
 - The top's hold cells follow how far its clock tree lets the lanes' clock pins lead its registers. At a repair allowance of 0.25 (run 14) the lead grew by 0.3 ns and hold repair at the merge registers took 1,348 cells. No step holds that lead to a target.
-- The SDCs set no slew limit on clock paths, so the clock-tree slew check only reports. The clk_ring root buffer sees 550 ps at the slow corner, where the wire from the west clock port reaches the tree.
+- The SDCs set no slew limit on clock paths, so the clock-tree slew check only reports. The clk_ring root buffer sees 550 ps at the slow corner (602 ps after the ECO), where the wire from the west clock port reaches the tree.
 - The top's DRC treats the lanes as black boxes, and the kit's density rules were not run at either level: fill is left to the chip.
-- The late kit ECO (run 21) has had sign-off's timing and frozen checks and the flat timing, not its whole sign-off, nor the equivalence proof and scan flush of its netlists. `make signoff` builds the ECO version and runs its own checks and views, but not its whole sign-off, and release 1.0 has not been made.
+- `make signoff` has not yet run uninterrupted from a clean checkout with its present order, in which each top's run waits for its lane's and the tops run one at a time. In run 22 the tops' runs were run again after the lanes' (see the release record).
+- `signoff run --release` has passed at the lane only; the tops' release runs were not run.
 
 ## Using the repository
 
@@ -71,7 +65,7 @@ The test command, which CI also runs:
 
     make test
 
-It runs the reference model's self-test and `signoff run --only lock,design,bench,coverage,mutants` at both levels. `make flow-ci` runs the flow at full size at both levels through detailed routing with the floorplan, cell and clock checks, `signoff run --early` and sign-off's timing, limit, macro, grid and routing checks. `make equivalence` proves both routed netlists equal to the RTL. `make scan-flush reset-check flat-timing` run the scan flush, the four-state reset check and the flat timing of the top with its lanes, and `make pin-contact` checks that the top's metal reaches every connected lane pin. CI runs all of these. `make signoff` rebuilds every level, runs the whole sign-off of the lane and then the top, every own check with its planted faults, the ECO with its checks, and the views, and fails unless each frozen level says SIGNOFF PASS. It takes about two and a half hours and most of the machine's 48 GB; run nothing else beside it. `make views` builds the hand-off views of both levels, frozen and ECO, under `build/views/`, from the routed layouts in `build/` without rebuilding them, and checks them (see the integration notes). `make eco` derives the late kit under `build/kit_eco/`, checks it against the installed one, runs the ECO of the lane and then of the top into `build/lane_eco/` and `build/top_eco/`, and checks banned cells and the number of changed cells. `make eco-ci`, which CI runs, adds the planted faults of those checks, a lane with planted banned cells that the ECO must replace, and the timing of the frozen layouts on both kits. `make eco-signoff-lane` and `eco-signoff-top` run sign-off's timing checks on the ECO levels (`ECO_SIGNOFF_CHECKS` picks others).
+It runs the reference model's self-test and `signoff run --only lock,design,bench,coverage,mutants` at both levels. `make flow-ci` runs the flow at full size at both levels through detailed routing with the floorplan, cell and clock checks, `signoff run --early` and sign-off's timing, limit, macro, grid and routing checks. `make equivalence` proves both routed netlists equal to the RTL. `make scan-flush reset-check flat-timing` run the scan flush, the four-state reset check and the flat timing of the top with its lanes, and `make pin-contact` checks that the top's metal reaches every connected lane pin. `make equivalence-eco scan-flush-eco flat-timing-eco` do the same for the ECO netlists. CI runs all of these. `make signoff` rebuilds every level of both versions, runs the whole sign-off of each level, every own check with its planted faults, the ECO with its checks, the proof, scan flush and flat timing of the ECO netlists, and the views, and fails unless each level says SIGNOFF PASS. Its steps run side by side in one make. Each top's sign-off starts once its lane's has passed, since the top's DRC and LVS take the lanes as black boxes only then, and the two tops' sign-offs run one at a time, since each can hold 25 GB. That makes about six hours in all, of which the flow and the ECO take a few minutes. `make signoff-frozen` and `make signoff-eco` run the steps of one version, in about four hours each. `SIGNOFF_RELEASE=--release` runs each level's sign-off with the release bars. Run nothing else beside these. `make views` builds the hand-off views of both levels, frozen and ECO, under `build/views/`, from the routed layouts in `build/` without rebuilding them, and checks them (see the integration notes). `make eco` derives the late kit under `build/kit_eco/`, checks it against the installed one, runs the ECO of the lane and then of the top into `build/lane_eco/` and `build/top_eco/`, and checks banned cells and the number of changed cells. `make eco-ci`, which CI runs, adds the planted faults of those checks, a lane with planted banned cells that the ECO must replace, and the timing of the frozen layouts on both kits. `make eco-signoff-lane` and `eco-signoff-top` run sign-off's timing checks on the ECO levels (`ECO_SIGNOFF_CHECKS` picks others).
 
 | Folder | Contents |
 |---|---|
