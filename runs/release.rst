@@ -96,7 +96,7 @@ run 22.
    * - lane
      - SIGNOFF PASS, 30 checks passed, ``record`` within 2% on all 17 figures
    * - lane after the ECO
-     - LANE_ECO_RELEASE
+     - SIGNOFF PASS, 31 checks passed, ``record`` within 2% of the figures that run 22 recorded
    * - top
      - not run
    * - top after the ECO

@@ -40,7 +40,7 @@ The lane's utilization is its standard-cell area over its core less the macros a
 | Level | Verdict in run 22 | `signoff run --release` |
 |---|---|---|
 | lane | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS |
-| lane after the ECO | SIGNOFF PASS, 30 checks passed | LANE_ECO_REL |
+| lane after the ECO | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS |
 | top | SIGNOFF PASS, 31 checks passed (second attempt) | not run |
 | top after the ECO | SIGNOFF PASS, 31 checks passed (second attempt) | not run |
 
@@ -57,7 +57,7 @@ Open. The first is a sign-off miss, listed with its figure in `signoff/pending`;
 - The SDCs set no slew limit on clock paths, so the clock-tree slew check only reports. The clk_ring root buffer sees 550 ps at the slow corner (602 ps after the ECO), where the wire from the west clock port reaches the tree.
 - The top's DRC treats the lanes as black boxes, and the kit's density rules were not run at either level: fill is left to the chip.
 - `make signoff` has not yet run uninterrupted from a clean checkout with its present order, in which each top's run waits for its lane's and the tops run one at a time. In run 22 the tops' runs were run again after the lanes' (see the release record).
-- `signoff run --release` has passed at the lane only; the tops' release runs were not run.
+- `signoff run --release` has passed at both lanes; the tops' release runs were not run, so release 1.0 is not yet declared.
 
 ## Using the repository
 
