@@ -53,9 +53,11 @@ SIGNOFF_LANE_JOBS ?= 3
 SIGNOFF_RECORD ?=
 SIGNOFF_ECO_RECORD ?=
 SIGNOFF_RELEASE ?=
-# The tops' runs take turns. Each top's run held up to 25 GB during LVS, and two side by side used
-# the machine's 48 GB and went into swap.
-SIGNOFF_TOP_LOCK := build/signoff/top.lock
+# The two tops' runs go side by side once their lanes have passed: each held up to 25 GB during LVS,
+# and in run 22 the pair used 47 GB of memory and swap and both passed. On a machine with less than
+# 48 GB of memory and 40 GB of swap, SIGNOFF_TOP_LOCK=build/signoff/top.lock makes them take turns
+# (about two hours longer).
+SIGNOFF_TOP_LOCK ?=
 # $(call signed_off,CONFIGURATION,JOBS,RECORD,LOCK)
 signed_off = $(if $(4),flock $(4)) $(SIGNOFF) run signoff/$(1).toml -j $(2) $(3) $(SIGNOFF_RELEASE) --out build/signoff/$(1).full > build/signoff/$(1).full.log 2>&1; \
   tail -n 1 build/signoff/$(1).full.log; tail -n 1 build/signoff/$(1).full.log | grep -q '^SIGNOFF PASS'

@@ -77,9 +77,9 @@ check took 4 hours 6 minutes. The last lines of the four runs::
     SIGNOFF PASS top_eco: 31 passed; not applicable: rebuilt, faults, record
 
 Even with the lanes as black boxes, the two tops' runs side by side held up to 25 GB each during
-LVS and pushed the machine into swap. ``make signoff`` now starts each top's run only after its
-lane's run has passed, and lets one top run at a time, which takes its time to about six hours. A
-single uninterrupted ``make signoff`` from a clean checkout with that order has not been run.
+LVS and pushed the machine into swap; both passed. ``make signoff`` now starts each top's run
+only after its lane's run has passed, and runs the two tops side by side as in the second attempt
+(``SIGNOFF_TOP_LOCK`` makes them take turns, for about two hours more).
 
 Release bars
 ------------

@@ -56,7 +56,7 @@ Open. The first is a sign-off miss, listed with its figure in `signoff/pending`;
 - The top's hold cells follow how far its clock tree lets the lanes' clock pins lead its registers. At a repair allowance of 0.25 (run 14) the lead grew by 0.3 ns and hold repair at the merge registers took 1,348 cells. No step holds that lead to a target.
 - The SDCs set no slew limit on clock paths, so the clock-tree slew check only reports. The clk_ring root buffer sees 550 ps at the slow corner (602 ps after the ECO), where the wire from the west clock port reaches the tree.
 - The top's DRC treats the lanes as black boxes, and the kit's density rules were not run at either level: fill is left to the chip.
-- `make signoff` has not yet run uninterrupted from a clean checkout with its present order, in which each top's run waits for its lane's and the tops run one at a time. In run 22 the tops' runs were run again after the lanes' (see the release record).
+- `make signoff` has not yet run uninterrupted from a clean checkout with its present order, in which each top's run waits for its lane's. In run 22 the tops' runs were run again, side by side, after the lanes' (see the release record).
 - `signoff run --release` has passed at both lanes; the tops' release runs were not run, so release 1.0 is not yet declared.
 
 ## Using the repository
@@ -65,7 +65,7 @@ The test command, which CI also runs:
 
     make test
 
-It runs the reference model's self-test and `signoff run --only lock,design,bench,coverage,mutants` at both levels. `make flow-ci` runs the flow at full size at both levels through detailed routing with the floorplan, cell and clock checks, `signoff run --early` and sign-off's timing, limit, macro, grid and routing checks. `make equivalence` proves both routed netlists equal to the RTL. `make scan-flush reset-check flat-timing` run the scan flush, the four-state reset check and the flat timing of the top with its lanes, and `make pin-contact` checks that the top's metal reaches every connected lane pin. `make equivalence-eco scan-flush-eco flat-timing-eco` do the same for the ECO netlists. CI runs all of these. `make signoff` rebuilds every level of both versions, runs the whole sign-off of each level, every own check with its planted faults, the ECO with its checks, the proof, scan flush and flat timing of the ECO netlists, and the views, and fails unless each level says SIGNOFF PASS. Its steps run side by side in one make. Each top's sign-off starts once its lane's has passed, since the top's DRC and LVS take the lanes as black boxes only then, and the two tops' sign-offs run one at a time, since each can hold 25 GB. That makes about six hours in all, of which the flow and the ECO take a few minutes. `make signoff-frozen` and `make signoff-eco` run the steps of one version, in about four hours each. `SIGNOFF_RELEASE=--release` runs each level's sign-off with the release bars. Run nothing else beside these. `make views` builds the hand-off views of both levels, frozen and ECO, under `build/views/`, from the routed layouts in `build/` without rebuilding them, and checks them (see the integration notes). `make eco` derives the late kit under `build/kit_eco/`, checks it against the installed one, runs the ECO of the lane and then of the top into `build/lane_eco/` and `build/top_eco/`, and checks banned cells and the number of changed cells. `make eco-ci`, which CI runs, adds the planted faults of those checks, a lane with planted banned cells that the ECO must replace, and the timing of the frozen layouts on both kits. `make eco-signoff-lane` and `eco-signoff-top` run sign-off's timing checks on the ECO levels (`ECO_SIGNOFF_CHECKS` picks others).
+It runs the reference model's self-test and `signoff run --only lock,design,bench,coverage,mutants` at both levels. `make flow-ci` runs the flow at full size at both levels through detailed routing with the floorplan, cell and clock checks, `signoff run --early` and sign-off's timing, limit, macro, grid and routing checks. `make equivalence` proves both routed netlists equal to the RTL. `make scan-flush reset-check flat-timing` run the scan flush, the four-state reset check and the flat timing of the top with its lanes, and `make pin-contact` checks that the top's metal reaches every connected lane pin. `make equivalence-eco scan-flush-eco flat-timing-eco` do the same for the ECO netlists. CI runs all of these. `make signoff` rebuilds every level of both versions, runs the whole sign-off of each level, every own check with its planted faults, the ECO with its checks, the proof, scan flush and flat timing of the ECO netlists, and the views, and fails unless each level says SIGNOFF PASS. Its steps run side by side in one make. Each top's sign-off starts once its lane's has passed, since the top's DRC and LVS take the lanes as black boxes only then, and the two tops' sign-offs then run side by side (each can hold 25 GB; `SIGNOFF_TOP_LOCK=build/signoff/top.lock` makes them take turns on a machine with less than 48 GB of memory and 40 GB of swap). That makes about four hours in all, of which the flow and the ECO take a few minutes. `make signoff-frozen` and `make signoff-eco` run the steps of one version, in about four hours each. `SIGNOFF_RELEASE=--release` runs each level's sign-off with the release bars. Run nothing else beside these. `make views` builds the hand-off views of both levels, frozen and ECO, under `build/views/`, from the routed layouts in `build/` without rebuilding them, and checks them (see the integration notes). `make eco` derives the late kit under `build/kit_eco/`, checks it against the installed one, runs the ECO of the lane and then of the top into `build/lane_eco/` and `build/top_eco/`, and checks banned cells and the number of changed cells. `make eco-ci`, which CI runs, adds the planted faults of those checks, a lane with planted banned cells that the ECO must replace, and the timing of the frozen layouts on both kits. `make eco-signoff-lane` and `eco-signoff-top` run sign-off's timing checks on the ECO levels (`ECO_SIGNOFF_CHECKS` picks others).
 
 | Folder | Contents |
 |---|---|
