@@ -1,14 +1,120 @@
 Release 1.0
 ===========
 
-The candidate for release 1.0 is the frozen layout of run 12 and its late kit ECO, run 21, at both
-levels. It is not released yet, since the tops' runs with the release bars are still to run. Run 22
-rebuilt both versions from a clean checkout of commit ce4cd26 with ``make signoff`` and ran the
-whole sign-off of all four levels. Its DEF files and netlists are identical to those of runs 12
-and 21, so the figures of both records hold for the release.
+Release 1.0 is the frozen layout of run 12 and its late kit ECO, run 21, at both levels, as built
+by commit 6f7456a. Run 23 rebuilt both versions from a clean checkout of that commit with one
+``make signoff SIGNOFF_RELEASE=--release`` and ran the whole sign-off of all four levels with the
+release bars, every own check with its planted faults, the equivalence proofs, scan flushes, flat
+timing and views. Every step passed. Its DEF files and netlists are identical to those of runs 12,
+21 and 22, so the figures of those records hold for the release.
 
-The release run
----------------
+The release run (run 23)
+------------------------
+
+The checkout was a fresh clone of commit 6f7456a with a ``build/`` that was a link to an empty
+folder. The command was::
+
+    make signoff SIGNOFF_RELEASE=--release
+
+It ended with exit status 0 after 229 minutes (3 h 49 min wall clock). The flow of both levels and
+the ECO of both took a few minutes; the two lanes' runs then ran side by side (97 and 98 minutes),
+and each top's run started once its lane's had passed, the two tops side by side (about 125
+minutes each), followed by the own checks that read their reports. The last lines of
+``make signoff``::
+
+    signoff: 229 minutes
+    signoff: lane: SIGNOFF PASS lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    signoff: top: SIGNOFF PASS top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    signoff: lane_eco: SIGNOFF PASS lane_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    signoff: top_eco: SIGNOFF PASS top_eco: 31 passed; not applicable: lock, rebuilt, faults
+    signoff: every step passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Whole sign-off with the release bars, lane
+     - SIGNOFF PASS, 29 checks passed, ``record`` 17 of 17 figures within 2%
+   * - Whole sign-off with the release bars, lane after the ECO
+     - SIGNOFF PASS, 30 checks passed, ``record`` 17 of 17
+   * - Whole sign-off with the release bars, top
+     - SIGNOFF PASS, 30 checks passed, ``record`` 18 of 18, ``levels`` passed
+   * - Whole sign-off with the release bars, top after the ECO
+     - SIGNOFF PASS, 31 checks passed, ``record`` 18 of 18, ``levels`` passed
+   * - DEF files and netlists of all four levels
+     - identical to run 22's (and so to runs 12 and 21)
+   * - Scan flush, reset check, flat timing, equivalence proofs and their planted fault, pin
+       contact, both versions
+     - PASS
+   * - Derived kit check, ECO cell checks, change count, replacement test and their planted faults
+     - PASS, every fault caught
+   * - Own checks of both versions and their planted faults
+     - PASS (utilization with the lane's listed miss)
+   * - Hand-off views of both versions, their checks and planted faults
+     - PASS
+
+Figures of the four runs, each the same as in run 22 to the digits that the README gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ns)
+     - Hold (ns)
+     - Power (mW)
+     - IR drop
+     - Wire length (um)
+     - Mutants (all, control)
+   * - lane
+     - +1.050
+     - +0.031
+     - 7.29
+     - 0.078%
+     - 1,783,349
+     - 86.7%, 95%
+   * - lane after the ECO
+     - +0.596
+     - +0.031
+     - 7.51
+     - 0.083%
+     - 1,783,647
+     - 86.7%, 95%
+   * - top
+     - +1.464
+     - +0.039
+     - 35.29
+     - 0.138%
+     - 1,576,256
+     - 100%, 90%
+   * - top after the ECO
+     - +1.307
+     - +0.033
+     - 36.39
+     - 0.146%
+     - 1,564,896
+     - 100%, 90%
+
+The ``lock`` check had nothing to compare in the clean checkout, since the locked limits are kept
+outside the repository; that is why each level counts one check fewer than in run 22. ``signoff
+lock`` on the same commit in the development tree, where the locked limits are present, ended
+``LOCK PASS`` (0 of 2 locked files missing or changed).
+
+The two tops' LVS ran at the same time. Each top's run held up to 25.7 GB, the machine's 48 GB of
+memory were in use, and swap reached 6.2 GB (53.8 GB in all, sampled each minute); nothing was
+stopped. The tops' DRC and LVS took their lanes as black boxes, each naming its lane's passed run,
+and did not check the deck's density rules.
+
+Release bars
+------------
+
+Run 23 ran every level with the release bars (table above), all four SIGNOFF PASS with nothing
+open. Before it, ``signoff run --release`` had run at both lanes on the layouts of runs 12 and 21
+in the development build, which are identical to those of runs 22 and 23: lane SIGNOFF PASS with
+``record`` within 2% on all 17 figures, and the lane after the ECO SIGNOFF PASS with 31 checks.
+
+The first release run (run 22)
+------------------------------
 
 The checkout had an empty ``HOME`` and a ``build/`` that was a link to an empty folder. The command
 was::
@@ -77,34 +183,10 @@ check took 4 hours 6 minutes. The last lines of the four runs::
     SIGNOFF PASS top_eco: 31 passed; not applicable: rebuilt, faults, record
 
 Even with the lanes as black boxes, the two tops' runs side by side held up to 25 GB each during
-LVS and pushed the machine into swap; both passed. ``make signoff`` now starts each top's run
-only after its lane's run has passed, and runs the two tops side by side as in the second attempt
-(``SIGNOFF_TOP_LOCK`` makes them take turns, for about two hours more).
-
-Release bars
-------------
-
-``signoff run --release`` runs every check with the release bars, in which nothing may stay open.
-It ran on the layouts of runs 12 and 21 in the development build, which are identical to those of
-run 22.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Verdict
-   * - lane
-     - SIGNOFF PASS, 30 checks passed, ``record`` within 2% on all 17 figures
-   * - lane after the ECO
-     - SIGNOFF PASS, 31 checks passed, ``record`` within 2% of the figures that run 22 recorded
-   * - top
-     - not run
-   * - top after the ECO
-     - not run
-
-The tops' release runs were not run. Each takes about two hours, and they cannot run side by side
-with each other, so they did not fit beside the release run. ``make signoff
-SIGNOFF_RELEASE=--release`` runs every level with the release bars.
+LVS and pushed the machine into swap; both passed. ``make signoff`` has since started each top's
+run only after its lane's run has passed, and runs the two tops side by side as in the second
+attempt (``SIGNOFF_TOP_LOCK`` makes them take turns, for about two hours more). Run 23 ran that
+order uninterrupted.
 
 Open items
 ----------

@@ -6,7 +6,7 @@ Lukmanier-LUT is the colour pipeline of a cinema camera's monitor output, betwee
 
 ## Targets and results
 
-The candidate for release 1.0 is the frozen layout of run 12 and its late kit ECO, run 21. Run 22 rebuilt both from a clean checkout of commit ce4cd26 with `make signoff`, with DEF files and netlists identical to runs 12 and 21, and ran the whole sign-off of every level ([runs/release.rst](runs/release.rst); [runs/](runs/README.rst) holds every run and its record). Timing, IR drop, power, coverage and mutants come from that whole sign-off, limits and routing from the flow's own checks on the same layouts, and bench figures from the sign-off bench. Misses are marked open.
+Release 1.0 is the frozen layout of run 12 and its late kit ECO, run 21, as built by commit 6f7456a. Run 23 rebuilt both from a clean checkout of that commit with one `make signoff SIGNOFF_RELEASE=--release`, with DEF files and netlists identical to runs 12, 21 and 22, and all four levels said SIGNOFF PASS with the release bars, each level's figures within 2% of the record, with every own check, planted fault, proof, flush and view passing, in 229 minutes ([runs/release.rst](runs/release.rst); [runs/](runs/README.rst) holds every run and its record). Timing, IR drop, power, coverage and mutants come from that whole sign-off (the same as run 22's), limits and routing from the flow's own checks on the same layouts, and bench figures from the sign-off bench. Misses are marked open.
 
 The late kit update bans the delay cells and `sg13g2_buf_1` and raises the wire capacitance by 10%. It is taken by an ECO on the frozen layouts, on a kit that the build derives from the installed one ([runs/eco.rst](runs/eco.rst)). The ECO columns are timed and signed off on the derived kit.
 
@@ -37,14 +37,14 @@ The lane's utilization is its standard-cell area over its core less the macros a
 
 ### Whole sign-off
 
-| Level | Verdict in run 22 | `signoff run --release` |
+| Level | Run 22, whole sign-off | Run 23, whole sign-off with the release bars (`--release`) |
 |---|---|---|
-| lane | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS |
-| lane after the ECO | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS |
-| top | SIGNOFF PASS, 31 checks passed (second attempt) | not run |
-| top after the ECO | SIGNOFF PASS, 31 checks passed (second attempt) | not run |
+| lane | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 29 checks passed, record 17 of 17 |
+| lane after the ECO | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed, record 17 of 17 |
+| top | SIGNOFF PASS, 31 checks passed (second attempt) | SIGNOFF PASS, 30 checks passed, record 18 of 18 |
+| top after the ECO | SIGNOFF PASS, 31 checks passed (second attempt) | SIGNOFF PASS, 31 checks passed, record 18 of 18 |
 
-DRC and LVS are clean at every level, with the lanes as black boxes at the top, each passed in its own run. The deck's density rules were not run. In run 22 both tops' runs first failed when they ran beside the lanes' and ran out of memory; they passed when run again in the same checkout (see the release record).
+DRC and LVS are clean at every level, with the lanes as black boxes at the top, each passed in its own run. The deck's density rules were not run. In run 23 the `lock` check had nothing to compare, since the locked limits are kept outside the repository, hence one check fewer; `signoff lock` on the same commit passed. In run 22 both tops' runs first failed when they ran beside the lanes' and ran out of memory; they passed when run again in the same checkout. Run 23 ran the present order, each top after its lane, uninterrupted (see the release record).
 
 ## What is closed and what is open
 
@@ -56,8 +56,6 @@ Open. The first is a sign-off miss, listed with its figure in `signoff/pending`;
 - The top's hold cells follow how far its clock tree lets the lanes' clock pins lead its registers. At a repair allowance of 0.25 (run 14) the lead grew by 0.3 ns and hold repair at the merge registers took 1,348 cells. No step holds that lead to a target.
 - The SDCs set no slew limit on clock paths, so the clock-tree slew check only reports. The clk_ring root buffer sees 550 ps at the slow corner (602 ps after the ECO), where the wire from the west clock port reaches the tree.
 - The top's DRC treats the lanes as black boxes, and the kit's density rules were not run at either level: fill is left to the chip.
-- `make signoff` has not yet run uninterrupted from a clean checkout with its present order, in which each top's run waits for its lane's. In run 22 the tops' runs were run again, side by side, after the lanes' (see the release record).
-- `signoff run --release` has passed at both lanes; the tops' release runs were not run, so release 1.0 is not yet declared.
 
 ## Using the repository
 
@@ -65,7 +63,7 @@ The test command, which CI also runs:
 
     make test
 
-It runs the reference model's self-test and `signoff run --only lock,design,bench,coverage,mutants` at both levels. `make flow-ci` runs the flow at full size at both levels through detailed routing with the floorplan, cell and clock checks, `signoff run --early` and sign-off's timing, limit, macro, grid and routing checks. `make equivalence` proves both routed netlists equal to the RTL. `make scan-flush reset-check flat-timing` run the scan flush, the four-state reset check and the flat timing of the top with its lanes, and `make pin-contact` checks that the top's metal reaches every connected lane pin. `make equivalence-eco scan-flush-eco flat-timing-eco` do the same for the ECO netlists. CI runs all of these. `make signoff` rebuilds every level of both versions, runs the whole sign-off of each level, every own check with its planted faults, the ECO with its checks, the proof, scan flush and flat timing of the ECO netlists, and the views, and fails unless each level says SIGNOFF PASS. Its steps run side by side in one make. Each top's sign-off starts once its lane's has passed, since the top's DRC and LVS take the lanes as black boxes only then, and the two tops' sign-offs then run side by side (each can hold 25 GB; `SIGNOFF_TOP_LOCK=build/signoff/top.lock` makes them take turns on a machine with less than 48 GB of memory and 40 GB of swap). That makes about four hours in all, of which the flow and the ECO take a few minutes. `make signoff-frozen` and `make signoff-eco` run the steps of one version, in about four hours each. `SIGNOFF_RELEASE=--release` runs each level's sign-off with the release bars. Run nothing else beside these. `make views` builds the hand-off views of both levels, frozen and ECO, under `build/views/`, from the routed layouts in `build/` without rebuilding them, and checks them (see the integration notes). `make eco` derives the late kit under `build/kit_eco/`, checks it against the installed one, runs the ECO of the lane and then of the top into `build/lane_eco/` and `build/top_eco/`, and checks banned cells and the number of changed cells. `make eco-ci`, which CI runs, adds the planted faults of those checks, a lane with planted banned cells that the ECO must replace, and the timing of the frozen layouts on both kits. `make eco-signoff-lane` and `eco-signoff-top` run sign-off's timing checks on the ECO levels (`ECO_SIGNOFF_CHECKS` picks others).
+It runs the reference model's self-test and `signoff run --only lock,design,bench,coverage,mutants` at both levels. `make flow-ci` runs the flow at full size at both levels through detailed routing with the floorplan, cell and clock checks, `signoff run --early` and sign-off's timing, limit, macro, grid and routing checks. `make equivalence` proves both routed netlists equal to the RTL. `make scan-flush reset-check flat-timing` run the scan flush, the four-state reset check and the flat timing of the top with its lanes, and `make pin-contact` checks that the top's metal reaches every connected lane pin. `make equivalence-eco scan-flush-eco flat-timing-eco` do the same for the ECO netlists. CI runs all of these. `make signoff` rebuilds every level of both versions, runs the whole sign-off of each level, every own check with its planted faults, the ECO with its checks, the proof, scan flush and flat timing of the ECO netlists, and the views, and fails unless each level says SIGNOFF PASS. Its steps run side by side in one make. Each top's sign-off starts once its lane's has passed, since the top's DRC and LVS take the lanes as black boxes only then, and the two tops' sign-offs then run side by side (each can hold 25 GB; `SIGNOFF_TOP_LOCK=build/signoff/top.lock` makes them take turns on a machine with less than 48 GB of memory and 40 GB of swap). That took 229 minutes in run 23, of which the flow and the ECO take a few minutes. `make signoff-frozen` and `make signoff-eco` run the steps of one version, in about four hours each. `SIGNOFF_RELEASE=--release` runs each level's sign-off with the release bars. Run nothing else beside these. `make views` builds the hand-off views of both levels, frozen and ECO, under `build/views/`, from the routed layouts in `build/` without rebuilding them, and checks them (see the integration notes). `make eco` derives the late kit under `build/kit_eco/`, checks it against the installed one, runs the ECO of the lane and then of the top into `build/lane_eco/` and `build/top_eco/`, and checks banned cells and the number of changed cells. `make eco-ci`, which CI runs, adds the planted faults of those checks, a lane with planted banned cells that the ECO must replace, and the timing of the frozen layouts on both kits. `make eco-signoff-lane` and `eco-signoff-top` run sign-off's timing checks on the ECO levels (`ECO_SIGNOFF_CHECKS` picks others).
 
 | Folder | Contents |
 |---|---|
