@@ -9,6 +9,7 @@ module lut_register_file #(
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        pix_reset_seen,
+  input  wire        pix_running,
   input  wire        request,
   input  wire        request_write,
   input  wire [15:0] request_address,
@@ -79,10 +80,21 @@ module lut_register_file #(
   wire        is_commit = is_lane & (lane_address == 12'h0FF);
   wire        is_register = is_lane & slot_defined;
 
+  // Sample the pixel side once a cycle
+  // pix_running falls at any time. This one register samples it at the edge that takes a request's
+  // data word, so the outcome in the header, the push and PIX_READY all follow the same value, which
+  // has a whole cycle to settle.
+  reg pix_open;
+
+  always @(posedge clk_ring) begin
+    pix_open <= pix_running;
+  end
+
   // Outcome
+  wire fifo_open = fifo_ready & pix_open;
   wire fifo_full = fifo_level[4];
   wire needs_fifo = is_register | is_commit | is_table;
-  wire write_done = is_scratch | (needs_fifo & fifo_ready & ~fifo_full);
+  wire write_done = is_scratch | (needs_fifo & fifo_open & ~fifo_full);
   wire read_done = is_id | is_status | is_scratch | is_register;
 
   assign request_done = request_write ? write_done : read_done;
@@ -90,7 +102,7 @@ module lut_register_file #(
   wire scratch_write = request & request_write & is_scratch;
   wire status_read = request & ~request_write & is_status;
 
-  assign fifo_write = request & request_write & needs_fifo & fifo_ready & ~fifo_full;
+  assign fifo_write = request & request_write & needs_fifo & fifo_open & ~fifo_full;
   assign fifo_data = {is_table, lane_address, request_data[29:0]};
 
   // Scratch
@@ -111,7 +123,7 @@ module lut_register_file #(
   reg ring_reset_flag;
 
   always @(posedge clk_ring) begin
-    if (pix_reset_seen) begin
+    if (pix_reset_seen | ~pix_open) begin
       pix_reset_flag <= 1'b1;
     end else if (status_read) begin
       pix_reset_flag <= 1'b0;
@@ -126,7 +138,7 @@ module lut_register_file #(
     end
   end
 
-  wire [31:0] status = {11'd0, fifo_level, 11'd0, fifo_ready, fifo_full, (fifo_level == 5'd0),
+  wire [31:0] status = {11'd0, fifo_level, 11'd0, fifo_open, fifo_full, (fifo_level == 5'd0),
                         ring_reset_flag, pix_reset_flag};
 
   // Copy of the lane registers

@@ -10,26 +10,17 @@ module lut_reset_control #(
   input  wire             rst_pix_n,
   input  wire             rst_ring_n,
   input  wire             test_mode,
-  output wire             pix_rst_n,
   output wire             pix_sync_rst_n,
   output wire [LANES-1:0] lane_rst_n,
   output wire             ring_reset_seen,
-  output wire             ring_rst_n,
   output wire             ring_sync_rst_n,
-  output wire             pix_reset_seen
+  output wire             pix_reset_seen,
+  output wire             pix_running
 );
 
-  // Pixel domain, asserted at once
-  lut_reset_sync u_pix_reset (
-    .clk       (clk_pix),
-    .rst_in_n  (rst_pix_n),
-    .test_mode (test_mode),
-    .rst_out_n (pix_rst_n)
-  );
-
   // Pixel domain, asserted and released on clk_pix
-  // Logic that feeds the lanes or the FIFO pointers takes this one, so a reset edge never
-  // lands between two clock edges of the flops downstream.
+  // Every register of the domain takes this one or the lanes' copy of it, so a reset edge never
+  // lands between two clock edges of the flops downstream or of the formatter at the outputs.
   wire pix_settled_n;
 
   lut_sync_bit u_pix_sync (
@@ -62,15 +53,9 @@ module lut_reset_control #(
 
   assign ring_reset_seen = test_mode ? ~rst_ring_n : ~ring_seen_n;
 
-  // Ring domain, asserted at once
-  lut_reset_sync u_ring_reset (
-    .clk       (clk_ring),
-    .rst_in_n  (rst_ring_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_rst_n)
-  );
-
   // Ring domain, asserted and released on clk_ring
+  // The node and the register file take this one, so the next ring node never samples a word that
+  // a reset clears between two edges.
   wire ring_settled_n;
 
   lut_sync_bit u_ring_sync (
@@ -91,6 +76,16 @@ module lut_reset_control #(
   );
 
   assign pix_reset_seen = test_mode ? ~rst_pix_n : ~pix_seen_n;
+
+  // Pixel side running, as the ring side decides on it
+  // Cleared at once by the pixel reset and released through a synchronizer in clk_ring, so that no
+  // request decided after the fall of rst_pix_n finds the FIFO ready.
+  lut_reset_sync u_pix_running (
+    .clk       (clk_ring),
+    .rst_in_n  (rst_pix_n),
+    .test_mode (test_mode),
+    .rst_out_n (pix_running)
+  );
 
 endmodule
 

@@ -29,13 +29,12 @@ module lut_top #(
 );
 
   // Resets
-  wire             pix_rst_n;
   wire             pix_sync_rst_n;
   wire [LANES-1:0] lane_rst_n;
   wire             ring_reset_seen;
-  wire             ring_rst_n;
   wire             ring_sync_rst_n;
   wire             pix_reset_seen;
+  wire             pix_running;
 
   lut_reset_control #(
     .LANES (LANES)
@@ -45,13 +44,12 @@ module lut_top #(
     .rst_pix_n       (rst_pix_n),
     .rst_ring_n      (rst_ring_n),
     .test_mode       (test_mode),
-    .pix_rst_n       (pix_rst_n),
     .pix_sync_rst_n  (pix_sync_rst_n),
     .lane_rst_n      (lane_rst_n),
     .ring_reset_seen (ring_reset_seen),
-    .ring_rst_n      (ring_rst_n),
     .ring_sync_rst_n (ring_sync_rst_n),
-    .pix_reset_seen  (pix_reset_seen)
+    .pix_reset_seen  (pix_reset_seen),
+    .pix_running     (pix_running)
   );
 
   // Input register
@@ -88,7 +86,7 @@ module lut_top #(
     .NODE (NODE)
   ) u_node (
     .clk_ring        (clk_ring),
-    .rst_n           (ring_rst_n),
+    .rst_n           (ring_sync_rst_n),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),
@@ -111,9 +109,10 @@ module lut_top #(
     .LANES (LANES)
   ) u_registers (
     .clk_ring        (clk_ring),
-    .rst_n           (ring_rst_n),
+    .rst_n           (ring_sync_rst_n),
     .scan_en         (scan_en),
     .pix_reset_seen  (pix_reset_seen),
+    .pix_running     (pix_running),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),
@@ -275,7 +274,7 @@ module lut_top #(
     .LANES (LANES)
   ) u_merge (
     .clk           (clk_pix),
-    .rst_n         (pix_rst_n),
+    .rst_n         (pix_sync_rst_n),
     .scan_en       (scan_en),
     .result_valid  (result_valid[0]),
     .result_sof    (result_sof[0]),
