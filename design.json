@@ -81,9 +81,9 @@
       "+test=matrix_low",
       "+test=matrix_high",
       "+test=ring",
-      "+test=reset_pix",
+      "+test=reset_pix,reset_decide",
       "+test=reset_ring",
-      "+test=reset_sweep +seed=1",
+      "+test=reset_sweep,reset_edges +seed=1",
       "+test=table_load",
       "+test=queue +seed=2"
     ]

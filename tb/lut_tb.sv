@@ -109,11 +109,44 @@ module lut_tb;
     $display("%t ERROR %s", $realtime, message);
   endtask
 
+  // output edges
+  // Each output change must fall in the time step of a rising edge of its own clock, so that the
+  // next block samples a whole word or none. This holds in zero-delay simulation only.
+  // Only the first three changes off an edge fail at once, so that the other checks of a run still
+  // report, and finish_run fails the rest together.
+  longint ring_out_changes = 0;
+  longint m_axis_changes = 0;
+  int off_edge_changes = 0;
+
+  always @(ring_out_valid or ring_out_data) begin
+    ring_out_changes++;
+    if ($realtime != ring_edge_time) begin
+      off_edge_changes++;
+      if (off_edge_changes <= 3)
+        fail($sformatf("ring_out changed to %b %h at %0.3f ns after the last clk_ring edge", ring_out_valid,
+                       ring_out_data, $realtime - ring_edge_time));
+    end
+  end
+
+  always @(m_axis_tvalid or m_axis_tuser or m_axis_tlast or m_axis_tdata) begin
+    m_axis_changes++;
+    if ($realtime != pix_edge_time) begin
+      off_edge_changes++;
+      if (off_edge_changes <= 3)
+        fail($sformatf("m_axis changed to %b%b%b %h at %0.3f ns after the last clk_pix edge", m_axis_tvalid,
+                       m_axis_tuser, m_axis_tlast, m_axis_tdata, $realtime - pix_edge_time));
+    end
+  end
+
   task automatic check(bit condition, string message);
     if (!condition) fail(message);
   endtask
 
   task automatic finish_run();
+    if (off_edge_changes > 3) begin
+      errors++;
+      $display("%t ERROR %0d output changes off a clock edge in all", $realtime, off_edge_changes);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -344,13 +377,6 @@ module lut_tb;
     for (int lane = loop_base; lane < 4; lane++) dither_state[lane] = dither_seed(lane);
   end
 
-  always @(negedge rst_pix_n) begin
-    expect_stamp.delete();
-    expect_value.delete();
-    expect_mask.delete();
-    expect_group.delete();
-  end
-
   always @(posedge clk_pix) begin
     if (rst_pix_n !== 1'b1 || pix_edge < pix_accept_edge) begin
       if (s_axis_tvalid === 1'b1) beats_dropped++;
@@ -430,22 +456,47 @@ module lut_tb;
   int latency_min = 1 << 30;
   int latency_max = -1;
 
-  // Outputs are judged only once each reset has acted.
+  // Outputs are judged only once each reset has acted. A reset clears the outputs of its domain
+  // just after the second or third edge of its clock after the fall, so they work on as sampled at
+  // the first two edges, may be 0 at the third and must be 0 from the fourth.
   bit pix_reset_seen = 0;
   bit ring_reset_seen = 0;
+  bit pix_outputs_known = 0;
+  bit pix_outputs_cleared = 0;
+  longint pix_fall_edge = 0;
+  longint ring_fall_edge = 0;
 
+  // Note the index of the first edge after each fall.
   always @(negedge rst_pix_n) begin
-    last_tdata = '0;
+    pix_outputs_known = pix_reset_seen;
     pix_reset_seen = 1;
+    pix_outputs_cleared = 0;
+    pix_fall_edge = pix_edge;
   end
 
-  always @(negedge rst_ring_n) ring_reset_seen = 1;
+  always @(negedge rst_ring_n) begin
+    ring_reset_seen = 1;
+    ring_fall_edge = ring_edge;
+  end
 
   always @(posedge clk_pix) begin
-    if (!pix_reset_seen) begin
-    end else if (rst_pix_n !== 1'b1) begin
-      if (pix_edge > 3 && {m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata} !== '0)
-        fail($sformatf("m_axis not 0 in pixel reset (valid %b data %h)", m_axis_tvalid, m_axis_tdata));
+    longint after_fall;
+    bit outputs_zero;
+    after_fall = pix_edge - pix_fall_edge + 1;
+    outputs_zero = {m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata} === '0;
+    if (!pix_reset_seen || rst_pix_n !== 1'b1 && !pix_outputs_known && after_fall < 4) begin
+    end else if (rst_pix_n !== 1'b1 && (after_fall >= 4 || pix_outputs_cleared || after_fall == 3 && outputs_zero)) begin
+      if (!outputs_zero)
+        fail($sformatf("m_axis not 0 at clk_pix edge %0d after rst_pix_n fell (valid %b data %h)", after_fall,
+                       m_axis_tvalid, m_axis_tdata));
+      if (!pix_outputs_cleared) begin
+        expect_stamp.delete();
+        expect_value.delete();
+        expect_mask.delete();
+        expect_group.delete();
+        last_tdata = '0;
+        pix_outputs_cleared = 1;
+      end
     end else begin
       while (expect_stamp.size() != 0 && expect_stamp[0] + LATENCY < pix_edge) begin
         fail($sformatf("no output for the beat sampled at edge %0d", expect_stamp[0]));
@@ -595,6 +646,8 @@ module lut_tb;
   int history_kind [8];
   bit history_perform [8];
   int history_header_slot [8];
+  bit history_zero [8];
+  bit history_unknown [8];
   bit expect_header = 1;
   int last_header_slot = 0;
   longint ring_accept_edge = 0;
@@ -615,6 +668,8 @@ module lut_tb;
       history_kind[i] = 0;
       history_perform[i] = 0;
       history_header_slot[i] = 0;
+      history_zero[i] = 0;
+      history_unknown[i] = 1;
     end
 
   always @(posedge rst_ring_n) begin
@@ -624,7 +679,6 @@ module lut_tb;
   end
 
   always @(negedge rst_ring_n) begin
-    for (int i = loop_base; i < 8; i++) history_handled[i] = 0;
     expect_header = 1;
     ring_aligned = 0;
   end
@@ -632,13 +686,19 @@ module lut_tb;
   always @(posedge clk_ring) begin
     int slot;
     int previous;
+    longint after_fall;
 
     // compare the output with the word sampled three edges ago
     previous = int'((ring_edge + 5) % 8);
-    if (!ring_reset_seen) begin
-    end else if (rst_ring_n !== 1'b1) begin
-      if (ring_edge > 3 && (ring_out_valid !== 1'b0 || ring_out_data !== '0)) fail("ring_out not 0 in ring reset");
-    end else if (ring_edge >= 3) begin
+    after_fall = ring_edge - ring_fall_edge + 1;
+    if (!ring_reset_seen || ring_edge < 3 || history_unknown[previous]) begin
+    end else if (history_zero[previous] || rst_ring_n !== 1'b1 && after_fall >= 4) begin
+      if (ring_out_valid !== 1'b0 || ring_out_data !== '0)
+        fail($sformatf("ring_out %b %h in place of a word sampled in the ring reset or at its first two edges after release",
+                       ring_out_valid, ring_out_data));
+    end else if (rst_ring_n !== 1'b1 && after_fall == 3 && ring_out_valid === 1'b0 && ring_out_data === '0) begin
+      // A word cut by the reset at the third edge leaves no answer.
+    end else begin
       if (!history_handled[previous]) begin
         if (ring_out_valid !== 1'b0) fail($sformatf("dropped ring word forwarded: %h", ring_out_data));
         else if (history_dropped[previous] && ring_out_data !== history_data[previous])
@@ -678,6 +738,8 @@ module lut_tb;
     history_valid[slot] = ring_in_valid;
     history_data[slot] = ring_in_data;
     history_handled[slot] = rst_ring_n === 1'b1 && ring_edge >= ring_accept_edge;
+    history_zero[slot] = ring_reset_seen && !history_handled[slot];
+    history_unknown[slot] = !ring_reset_seen;
     history_dropped[slot] = history_handled[slot] && ring_in_valid === 1'b1 && !ring_aligned;
     if (history_dropped[slot]) history_handled[slot] = 0;
     // Align at the first gap, which may be sampled in the last cycle of the reset.
@@ -1695,6 +1757,273 @@ module lut_tb;
     wait_outputs();
   endtask
 
+  // Move a reset edge 0.4 ns on when it would land within 0.3 ns of an edge of either clock.
+  task automatic step_off_edges();
+    realtime now;
+    now = $realtime;
+    if (now - ring_edge_time < 0.3 || ring_edge_time + ring_period - now < 0.3 || now - pix_edge_time < 0.3
+        || pix_edge_time + pix_period - now < 0.3)
+      #0.4;
+  endtask
+
+  // run: ring requests decided around the fall of the pixel reset
+  localparam int DECIDE_STEPS = 40;
+  localparam int DECIDE_PACKETS = 28;
+  localparam int PIX_READY_EDGES = 8;
+
+  task automatic test_reset_decide();
+    int next_point;
+    int uncertain [$];
+    int written [$];
+    int refused;
+    int ready_first;
+    int waiting_last;
+    logic [31:0] value;
+
+    if (!table_loaded) load_table(1);
+    drain_writes();
+    read_status(value);
+    next_point = 0;
+    refused = 0;
+    ready_first = 1 << 30;
+    waiting_last = 0;
+
+    for (int step = loop_base; step < DECIDE_STEPS; step++) begin
+      logic [31:0] words [$];
+      int points [DECIDE_PACKETS];
+      longint first;
+      longint fall_edge;
+      longint rise_edge;
+      longint ready_edge;
+      realtime fall_edge_time;
+      realtime fall_time;
+      int reads_in_reset;
+      int reads_ready;
+
+      // Packets repeat a table write, a STATUS read, a lane register write or COMMIT, and a STATUS read.
+      for (int j = loop_base; j < DECIDE_PACKETS; j++) begin
+        points[j] = -1;
+        if (j % 4 == 0) begin
+          logic [29:0] point_value;
+          points[j] = (next_point * 37 + 11) % 4096;
+          next_point++;
+          written.push_back(points[j]);
+          point_value = random_point_value();
+          if (point_value == table_lower[points[j]]) point_value = ~point_value;
+          words.push_back(header(OP_WRITE, ADDR_TABLE + 16'(points[j])));
+          words.push_back({2'b00, point_value});
+        end else if (j % 12 == 10) begin
+          words.push_back(header(OP_WRITE, ADDR_LANE + 16'(REG_COMMIT)));
+          words.push_back(32'd0);
+        end else if (j % 4 == 2) begin
+          words.push_back(header(OP_WRITE, ADDR_LANE + 16'(REG_GAIN + j % 3)));
+          words.push_back({16'd0, 16'h3C00 + 16'($urandom_range(1, 255))});
+        end else begin
+          words.push_back(header(OP_READ, ADDR_STATUS));
+          words.push_back(32'h5A5A_0001);
+        end
+      end
+
+      // The fall moves a fifth of a ring cycle per step, from 0.7 ns after edge fall_edge, over four packets.
+      wait_between_edges();
+      clear_answers();
+      first = ring_edge + 3;
+      schedule_burst(first, words);
+      fall_edge = first + 6 + step / 5;
+      do @(posedge clk_ring); while (ring_edge < fall_edge);
+      fall_edge_time = $realtime;
+      #(0.7 + 4.0 * real'(step % 5));
+      step_off_edges();
+      rst_pix_n = 1'b0;
+      fall_time = $realtime;
+      #330.0;
+      rst_pix_n = 1'b1;
+      rise_edge = ring_edge;
+      wait_ring_gap(first + 2 * DECIDE_PACKETS + 6);
+
+      // Judge each request by the edge that sampled its data word.
+      if (answer_status.size() != DECIDE_PACKETS) begin
+        fail($sformatf("step %0d: %0d answers to %0d packets", step, answer_status.size(), DECIDE_PACKETS));
+        continue;
+      end
+      ready_edge = -1;
+      reads_in_reset = 0;
+      reads_ready = 0;
+      for (int j = loop_base; j < DECIDE_PACKETS; j++) begin
+        longint decided;
+        bit is_read;
+        bit ready;
+        string what;
+        decided = first + 2 * j + 1;
+        is_read = answer_request[j][23:20] == OP_READ;
+        ready = is_read ? answer_data[j][4] : answer_status[j] == ST_DONE;
+        what = is_read ? "STATUS read" : $sformatf("write to %h", answer_request[j][15:0]);
+        if (is_read) check(answer_status[j] == ST_DONE && answer_data[j][1] == 1'b0,
+                           $sformatf("step %0d: STATUS read answered %0d with %h", step, answer_status[j], answer_data[j]));
+        if (decided <= fall_edge) begin
+          check(ready && (!is_read || answer_data[j][0] == 1'b0),
+                $sformatf("step %0d: %s decided before the fall answered %0d with %h", step, what, answer_status[j],
+                          answer_data[j]));
+          if (points[j] >= 0 && answer_status[j] == ST_DONE) uncertain.push_back(points[j]);
+        end else if (ready_edge < 0 && !(ready && decided >= rise_edge)) begin
+          if (ready) begin
+            fail($sformatf("step %0d: %s decided %0.1f ns after rst_pix_n fell %s", step, what,
+                           fall_edge_time + ring_period * real'(decided - fall_edge) - fall_time,
+                           is_read ? $sformatf("shows PIX_READY (%h)", answer_data[j]) : "answered done"));
+          end else begin
+            if (decided >= rise_edge) begin
+              if (decided - rise_edge + 1 > waiting_last) waiting_last = int'(decided - rise_edge) + 1;
+              check(decided - rise_edge < PIX_READY_EDGES,
+                    $sformatf("step %0d: %s not taken at clk_ring edge %0d after rst_pix_n rose", step, what,
+                              decided - rise_edge + 1));
+            end
+            if (is_read) begin
+              check(reads_in_reset == 0 || answer_data[j][0] == 1'b1,
+                    $sformatf("step %0d: STATUS %h in pixel reset without PIX_RESET", step, answer_data[j]));
+              reads_in_reset++;
+            end else begin
+              refused++;
+            end
+          end
+        end else begin
+          if (ready_edge < 0) ready_edge = decided;
+          if (!ready) fail($sformatf("step %0d: %s decided %0d edges after PIX_READY returned answered %0d with %h", step,
+                                     what, decided - ready_edge, answer_status[j], answer_data[j]));
+          if (is_read) begin
+            check(answer_data[j][0] == (reads_ready == 0),
+                  $sformatf("step %0d: STATUS %h, read %0d after PIX_READY returned", step, answer_data[j], reads_ready));
+            reads_ready++;
+          end
+        end
+      end
+
+      if (ready_edge < 0) fail($sformatf("step %0d: PIX_READY not back by the end of the burst", step));
+      else if (ready_edge - rise_edge + 1 < ready_first) ready_first = int'(ready_edge - rise_edge) + 1;
+      clear_answers();
+
+      // Refused writes leave the copy alone.
+      for (int c = loop_base; c < 3; c++) ring_read_check(ADDR_LANE + 16'(REG_GAIN + c), {16'd0, copy[c]});
+      drain_writes();
+      if (step % 8 == 7)
+        $display("%t reset_decide: step %0d, %0d writes refused so far", $realtime, step, refused);
+    end
+
+    // PIX_READY returns at one edge after the rise, so the two figures must meet.
+    $display("%t reset_decide: %0d writes refused, %0d done before the fall", $realtime, refused, uncertain.size());
+    $display("%t reset_decide: PIX_READY 0 up to clk_ring edge %0d after the rise, and 1 from edge %0d", $realtime,
+             waiting_last, ready_first);
+    check(ready_first == waiting_last + 1, "PIX_READY returns at different edges after the rise");
+    $display("FIGURE pix_ready_edges %0d", ready_first);
+
+    // Clear any commit armed in the lanes with one more reset, then rewrite the points whose writes
+    // were done before a fall.
+    wait_between_edges();
+    rst_pix_n = 1'b0;
+    #330.0;
+    wait_between_edges();
+    rst_pix_n = 1'b1;
+    repeat (PIX_READY_EDGES + 2) @(posedge clk_ring);
+    read_status(value);
+    check(value[4:0] == 5'b10101, $sformatf("STATUS %h after the last pixel reset", value));
+    foreach (uncertain[i]) ring_write(ADDR_TABLE + 16'(uncertain[i]), {2'b00, random_point_value()});
+    drain_writes();
+
+    // probe every point written
+    for (int c = loop_base; c < 3; c++) ring_write(ADDR_LANE + 16'(REG_GAIN + c), 32'h0000_3C00);
+    write_probe_curve(1);
+    drain_writes();
+    for (int i = loop_base; i < written.size(); i += 4)
+      push_beat(1, i == 0, 0, probe_data(written[i], written[(i + 1) % written.size()], written[(i + 2) % written.size()],
+                                         written[(i + 3) % written.size()]));
+    push_idle(2);
+    wait_outputs();
+  endtask
+
+  task automatic watch_pix_clear(output int ordinal);
+    ordinal = 0;
+    for (int e = 1; e <= 6 && ordinal == 0; e++) begin
+      @(posedge clk_pix);
+      if ({m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata} === '0) ordinal = e;
+    end
+  endtask
+
+  task automatic watch_ring_clear(output int ordinal);
+    ordinal = 0;
+    for (int e = 1; e <= 6 && ordinal == 0; e++) begin
+      @(posedge clk_ring);
+      if (ring_out_valid === 1'b0 && ring_out_data === '0) ordinal = e;
+    end
+  endtask
+
+  // run: output ports while a reset falls in mid-cycle
+  task automatic test_reset_edges();
+    string kind_names [3] = '{"pixel", "ring", "both"};
+    logic [31:0] value;
+
+    if (!table_loaded) load_table(1);
+    drain_writes();
+    for (int kind = loop_base; kind < 3; kind++)
+      for (int traffic = loop_base; traffic < 2; traffic++)
+        for (int offset = loop_base; offset < 5; offset++) begin
+          longint first;
+          real period;
+          int pix_cleared;
+          int ring_cleared;
+
+          // node 2 packets through the block, and a stream
+          wait_fifo_empty();
+          wait_between_edges();
+          first = ring_edge + 2;
+          if (traffic) begin
+            logic [31:0] words [$];
+            push_frame(1, 240, 0);
+            for (int i = loop_base; i < 32; i++) begin
+              words.push_back({8'h02, OP_WRITE, ST_REQUEST, 2'b00, 16'h0200 + 16'(i)});
+              words.push_back($urandom);
+            end
+            schedule_burst(first, words);
+          end
+
+          // fall at a tenth, three tenths and so on of a cycle of the reset's clock
+          wait_ring_gap(first + 20);
+          period = kind == 1 ? ring_period : pix_period;
+          if (kind == 1) @(posedge clk_ring);
+          else @(posedge clk_pix);
+          #(period * (0.1 + 0.2 * real'(offset)));
+          step_off_edges();
+          if (kind != 1) rst_pix_n = 1'b0;
+          if (kind != 0) rst_ring_n = 1'b0;
+          pix_cleared = 0;
+          ring_cleared = 0;
+          fork
+            if (kind != 1) watch_pix_clear(pix_cleared);
+            if (kind != 0) watch_ring_clear(ring_cleared);
+          join
+          if (traffic) begin
+            check(kind == 1 || pix_cleared == 3 || pix_cleared == 4,
+                  $sformatf("m_axis 0 as sampled from clk_pix edge %0d after the fall", pix_cleared));
+            check(kind == 0 || ring_cleared == 3 || ring_cleared == 4,
+                  $sformatf("ring_out 0 as sampled from clk_ring edge %0d after the fall", ring_cleared));
+          end
+          #320.0;
+          wait_between_edges();
+          rst_pix_n = 1'b1;
+          rst_ring_n = 1'b1;
+
+          // the block works on
+          wait_ring_gap(first + 70);
+          wait_outputs();
+          read_status(value);
+          check(value[4] == 1'b1 && value[0] == (kind != 1) && value[1] == (kind != 0),
+                $sformatf("STATUS %h after a %s reset", value, kind_names[kind]));
+          ring_write(ADDR_SCRATCH, 32'hED6E_0000 + 32'(10 * kind + offset));
+          ring_read_check(ADDR_SCRATCH, 32'hED6E_0000 + 32'(10 * kind + offset));
+          $display("%t reset_edges: %s reset at %0.1f of a cycle, %s, outputs 0 from edge %0d (pixel) and %0d (ring)",
+                   $realtime, kind_names[kind], 0.1 + 0.2 * real'(offset), traffic ? "with traffic" : "alone",
+                   pix_cleared, ring_cleared);
+        end
+  endtask
+
   // run: full table in vertical blanking, and writes in active video
   task automatic test_table_load();
     localparam int LINE = 960;
@@ -1951,98 +2280,140 @@ module lut_tb;
 
   // runs, each in a process of its own
   // Every run is a separate process, so that the simulator builds each one as a function of its
-  // own instead of one very large function, which took half an hour to compile.
-  bit run_ready = 0;
+  // own instead of one very large function, which took half an hour to compile. +test takes a
+  // list of runs separated by commas, which go one after the other in one simulation.
+  string run_name = "";
+  event run_start;
   bit run_done = 0;
 
+  function automatic bit case_run(string name);
+    return name == "workload" || name == "classes" || name == "cells" || name == "curve" || name == "matrix_low"
+           || name == "matrix_high";
+  endfunction
+
+  function automatic bit known_run(string name);
+    return case_run(name) || name == "ring" || name == "reset_pix" || name == "reset_ring" || name == "ring_reset_burst"
+           || name == "ring_reset_cut" || name == "reset_sweep" || name == "reset_decide" || name == "reset_edges"
+           || name == "table_load" || name == "queue";
+  endfunction
+
   initial begin : process_case
-    wait (run_ready);
-    if (test_name == "workload" || test_name == "classes" || test_name == "cells" || test_name == "curve"
-        || test_name == "matrix_low" || test_name == "matrix_high") begin
-      run_case(test_name);
-      run_done = 1;
+    forever begin
+      @(run_start);
+      if (case_run(run_name)) begin
+        run_case(run_name);
+        run_done = 1;
+      end
     end
   end
 
   initial begin : process_ring
-    wait (run_ready);
-    if (test_name == "ring") begin
-      test_ring();
-      run_done = 1;
+    forever begin
+      @(run_start);
+      if (run_name == "ring") begin
+        test_ring();
+        run_done = 1;
+      end
     end
   end
 
   initial begin : process_reset_pix
-    wait (run_ready);
-    if (test_name == "reset_pix") begin
-      test_reset_pix();
-      run_done = 1;
+    forever begin
+      @(run_start);
+      if (run_name == "reset_pix") begin
+        test_reset_pix();
+        run_done = 1;
+      end
     end
   end
 
   // The sign-off allows twelve runs, so reset_ring also runs both burst sweeps.
   initial begin : process_reset_ring
-    wait (run_ready);
-    if (test_name == "reset_ring") begin
-      test_reset_ring();
-      test_ring_reset_burst();
-      test_ring_reset_cut();
-      run_done = 1;
+    forever begin
+      @(run_start);
+      if (run_name == "reset_ring") begin
+        test_reset_ring();
+        test_ring_reset_burst();
+        test_ring_reset_cut();
+        run_done = 1;
+      end
     end
   end
 
   initial begin : process_ring_reset_burst
-    wait (run_ready);
-    if (test_name == "ring_reset_burst") begin
-      test_ring_reset_burst();
-      run_done = 1;
+    forever begin
+      @(run_start);
+      if (run_name == "ring_reset_burst") begin
+        test_ring_reset_burst();
+        run_done = 1;
+      end
     end
   end
 
   initial begin : process_ring_reset_cut
-    wait (run_ready);
-    if (test_name == "ring_reset_cut") begin
-      test_ring_reset_cut();
-      run_done = 1;
+    forever begin
+      @(run_start);
+      if (run_name == "ring_reset_cut") begin
+        test_ring_reset_cut();
+        run_done = 1;
+      end
     end
   end
 
   initial begin : process_reset_sweep
-    wait (run_ready);
-    if (test_name == "reset_sweep") begin
-      test_reset_sweep();
-      run_done = 1;
+    forever begin
+      @(run_start);
+      if (run_name == "reset_sweep") begin
+        test_reset_sweep();
+        run_done = 1;
+      end
+    end
+  end
+
+  initial begin : process_reset_decide
+    forever begin
+      @(run_start);
+      if (run_name == "reset_decide") begin
+        test_reset_decide();
+        run_done = 1;
+      end
+    end
+  end
+
+  initial begin : process_reset_edges
+    forever begin
+      @(run_start);
+      if (run_name == "reset_edges") begin
+        test_reset_edges();
+        run_done = 1;
+      end
     end
   end
 
   initial begin : process_table_load
-    wait (run_ready);
-    if (test_name == "table_load") begin
-      test_table_load();
-      run_done = 1;
+    forever begin
+      @(run_start);
+      if (run_name == "table_load") begin
+        test_table_load();
+        run_done = 1;
+      end
     end
   end
 
   initial begin : process_queue
-    wait (run_ready);
-    if (test_name == "queue") begin
-      test_queue();
-      run_done = 1;
-    end
-  end
-
-  initial begin : process_unknown
-    wait (run_ready);
-    if (!(test_name == "workload" || test_name == "classes" || test_name == "cells" || test_name == "curve"
-          || test_name == "matrix_low" || test_name == "matrix_high" || test_name == "ring" || test_name == "reset_pix"
-          || test_name == "reset_ring" || test_name == "reset_sweep" || test_name == "table_load"
-          || test_name == "queue" || test_name == "ring_reset_burst" || test_name == "ring_reset_cut")) begin
-      fail({"unknown test ", test_name});
-      run_done = 1;
+    forever begin
+      @(run_start);
+      if (run_name == "queue") begin
+        test_queue();
+        run_done = 1;
+      end
     end
   end
 
   // main
+  string run_names [$];
+  bit video_expected = 0;
+
   initial begin
     int seed;
     longint watchdog_ns;
@@ -2058,12 +2429,36 @@ module lut_tb;
       table_upper[point] = 'x;
     end
     $display("test %s, clk_pix %0.3f ns, clk_ring %0.1f ns", test_name, pix_period, ring_period);
+
+    // split the list of runs
+    begin
+      int from;
+      from = 0;
+      for (int i = loop_base; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
+    foreach (run_names[i]) begin
+      if (!known_run(run_names[i])) fail({"unknown test ", run_names[i]});
+      if (run_names[i] != "ring" && run_names[i] != "ring_reset_cut") video_expected = 1;
+    end
+    if (errors != 0) finish_run();
+
     power_on();
-    run_ready = 1;
-    wait (run_done);
+    foreach (run_names[i]) begin
+      run_name = run_names[i];
+      run_done = 0;
+      ->run_start;
+      wait (run_done);
+      $display("%t %s: done", $realtime, run_name);
+    end
     $display("%t %s: %0d beats in, %0d beats out, %0d ring words checked", $realtime, test_name,
              beats_accepted, beats_out, ring_words_checked);
-    if (beats_out == 0 && test_name != "ring" && test_name != "ring_reset_cut") fail("no output beat seen");
+    $display("%t %0d changes of ring_out and %0d of m_axis, each at an edge of its clock", $realtime,
+             ring_out_changes, m_axis_changes);
+    if (beats_out == 0 && video_expected) fail("no output beat seen");
     finish_run();
   end
 
