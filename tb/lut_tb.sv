@@ -1154,9 +1154,10 @@ module lut_tb;
           $sformatf("%0d valid input beats, %0d expected output lines", case_output_index, out_lines));
     check(beats_out == out_lines, $sformatf("%0d output beats, %0d expected", beats_out, out_lines));
     if (cross_check) $display("cross-check: %0d beats differ from the reference", cross_check_mismatches);
-    // Segments leave gaps for their writes, so only a single stream gives the throughput.
+    // Segments leave gaps for their writes, so only a single stream gives the throughput. The
+    // time from the first output to the last spans one period less than the beats counted.
     if (segments == 1 && beats_out > 1 && last_out_time > first_out_time) begin
-      mpixels = 4.0 * real'(beats_out) / (last_out_time - first_out_time) * 1000.0;
+      mpixels = 4.0 * real'(beats_out - 1) / (last_out_time - first_out_time) * 1000.0;
       $display("FIGURE mpixels_per_s %0.1f", mpixels);
     end
     $display("FIGURE latency_cycles %0d", latency_max);
