@@ -1,6 +1,7 @@
 # Views of a routed level
 
 source flow/setup.tcl
+source flow/extraction.tcl
 load_stage final
 
 # Constraints without the port drivers
@@ -16,8 +17,8 @@ close $handle
 set sdc $view_sdc
 load_timing 1
 
-# Extract
-extract_wires $build/views_$corner.spef
+# Read the final stage's SPEF of this corner
+read_corner_spefs $build/final
 
 # Timing view of this session's corner
 # Each corner is written in a session of its own, since a session with several corners gives every

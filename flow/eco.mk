@@ -27,7 +27,7 @@ check_kit = $(PYTHON) scripts/check_derived_kit.py --platform $(KIT_PLATFORM) --
   --factor $(ECO_CAPACITANCE_FACTOR) --ban $(ECO_BANNED) --derived $(1)
 
 ECO_SETTINGS := FLOW_VARIANT=flow/eco_settings.tcl ECO_KIT=$(ECO_KIT) LANE_ECO_DIR=$(LANE_ECO_DIR)
-ECO_INPUTS := $(ECO_KIT_FILES) flow/eco_settings.tcl flow/eco.tcl flow/eco_timing.tcl flow/report_cells.tcl
+ECO_INPUTS := $(ECO_KIT_FILES) flow/eco_settings.tcl flow/eco.tcl flow/eco_timing.tcl flow/extraction.tcl flow/report_cells.tcl
 ECO_OUTPUTS = $(1)/final.odb $(1)/final.def $(1)/final.v $(foreach corner,$(CORNERS),$(1)/final_$(corner).spef)
 LANE_ECO_VIEWS := $(LANE_ECO_DIR)/lut_lane.lef $(foreach corner,$(CORNERS),$(LANE_ECO_DIR)/lut_lane_$(corner).lib)
 
@@ -72,7 +72,7 @@ lane-eco: $(ECO_LANE_FROZEN) eco-kit
 # Views of the ECO lane, one corner a session, on the derived kit
 lane-eco-views: lane-eco
 	@for corner in $(CORNERS); do \
-	  $(call stage,$(LANE_ECO_DIR),views_$$corner) "$(LANE_ECO_DIR)/final.odb $(LANE_SETTINGS) $(ECO_KIT_FILES) flow/eco_settings.tcl flow/abstract.tcl flow/abstract_lef.py constraints/lane_func.sdc" \
+	  $(call stage,$(LANE_ECO_DIR),views_$$corner) "$(LANE_ECO_DIR)/final.odb $(LANE_ECO_DIR)/final_$$corner.spef $(LANE_SETTINGS) $(ECO_KIT_FILES) flow/eco_settings.tcl flow/abstract.tcl flow/extraction.tcl flow/abstract_lef.py constraints/lane_func.sdc" \
 	    "$(LANE_ECO_DIR)/lut_lane_$$corner.lib" \
 	    $(call layout,lane,$(LANE_ECO_DIR),$(LANE_CPUS),flow/abstract.tcl,$(ECO_SETTINGS) VIEW_CORNER=$$corner) || exit 1; \
 	done

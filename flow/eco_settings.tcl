@@ -11,10 +11,8 @@ set rc_rules $eco_kit/IHP_rcx_patterns.rules
 # Frozen database of the level
 set frozen [expr {[info exists ::env(FROZEN_DIR)] ? $::env(FROZEN_DIR) : "build/$level"}]
 
-# Sign-off's spread of the nominal extraction at each corner
-# Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one.
-# The ECO times each corner the same way, so its repair needs no margin for the spread.
-set capacitance_spread {slow 1.12 typ 1.0 fast 0.88}
+# Repair margins
+# The ECO times each corner with sign-off's spread, so its repair needs no margin for the spread.
 set eco_design_margin 5
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03

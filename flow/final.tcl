@@ -1,6 +1,7 @@
 # Final stage
 
 source flow/setup.tcl
+source flow/extraction.tcl
 load_stage route
 load_timing 1
 
@@ -9,9 +10,9 @@ load_timing 1
 save_stage final
 write_verilog $build/final.v
 
-# Extract and time every corner of the session
+# Extract as sign-off does, and time every corner of the session
 puts "final: extracting parasitics"
-extract_wires $build/final.spef
+time_corners $build/final [lef_layers $tech_lef]
 write_sdc $build/final.sdc
 
 # Reports
@@ -24,8 +25,8 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 foreach view_corner $corners {
   puts "final: worst paths of each group at the $view_corner corner"
-  report_checks -path_delay max -corner $view_corner -group_path_count 1 -format end
-  report_checks -path_delay min -corner $view_corner -group_path_count 1 -format end
+  report_checks -path_delay max -corner $view_corner -group_path_count 1 -format end -digits 3
+  report_checks -path_delay min -corner $view_corner -group_path_count 1 -format end -digits 3
 }
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end

@@ -25,7 +25,7 @@ LANE_SETTINGS := $(FLOW_COMMON) flow/lane/settings.tcl
 TOP_SETTINGS := $(FLOW_COMMON) flow/top/settings.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/early_clock.tcl flow/report_cells.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/report_cells.tcl
-FINAL_SCRIPTS := flow/final.tcl flow/report_cells.tcl $(STREAM_SCRIPT)
+FINAL_SCRIPTS := flow/final.tcl flow/extraction.tcl flow/report_cells.tcl $(STREAM_SCRIPT)
 
 # Repair behind the clock tree sees both the slow and the fast corner
 REPAIR_CORNERS := STAGE_CORNERS="slow fast"
@@ -69,7 +69,7 @@ lane-route: lane-cts
 
 lane-final: lane-route
 	@$(call stage,$(LANE_DIR),final) "$(LANE_DIR)/route.odb $(LANE_SETTINGS) $(FINAL_SCRIPTS) constraints/lane_func.sdc" \
-	  "$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.spef" \
+	  "$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(foreach corner,$(CORNERS),$(LANE_DIR)/final_$(corner).spef)" \
 	  $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),flow/final.tcl,$(REPAIR_CORNERS))
 	@$(call stage,$(LANE_DIR),gds) "$(LANE_DIR)/final.odb $(LANE_SETTINGS) $(STREAM_SCRIPT)" \
 	  "$(LANE_DIR)/final.gds" $(call stream,lane,$(LANE_DIR),$(LANE_CPUS))
@@ -77,7 +77,7 @@ lane-final: lane-route
 # Views of the routed lane, one corner a session
 lane-views: lane-final
 	@for corner in $(CORNERS); do \
-	  $(call stage,$(LANE_DIR),views_$$corner) "$(LANE_DIR)/final.odb $(LANE_SETTINGS) flow/abstract.tcl flow/abstract_lef.py constraints/lane_func.sdc" \
+	  $(call stage,$(LANE_DIR),views_$$corner) "$(LANE_DIR)/final.odb $(LANE_DIR)/final_$$corner.spef $(LANE_SETTINGS) flow/abstract.tcl flow/extraction.tcl flow/abstract_lef.py constraints/lane_func.sdc" \
 	    "$(LANE_DIR)/lut_lane_$$corner.lib" $(call layout,lane,$(LANE_DIR),$(LANE_CPUS),flow/abstract.tcl,VIEW_CORNER=$$corner) || exit 1; \
 	done
 
@@ -132,7 +132,7 @@ top-route: top-cts
 
 top-final: top-route lane-final
 	@$(call stage,$(TOP_DIR),final) "$(TOP_DIR)/route.odb $(LANE_VIEWS) $(TOP_SETTINGS) $(FINAL_SCRIPTS) constraints/top_func.sdc" \
-	  "$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef" \
+	  "$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(foreach corner,$(CORNERS),$(TOP_DIR)/final_$(corner).spef)" \
 	  $(call layout,top,$(TOP_DIR),$(TOP_CPUS),flow/final.tcl,$(REPAIR_CORNERS))
 	@$(call stage,$(TOP_DIR),gds) "$(TOP_DIR)/final.odb $(LANE_DIR)/final.gds $(TOP_SETTINGS) $(STREAM_SCRIPT)" \
 	  "$(TOP_DIR)/final.gds" $(call stream,top,$(TOP_DIR),$(TOP_CPUS))
@@ -142,7 +142,7 @@ TOP_VIEWS := $(TOP_DIR)/lut_top.lef $(foreach corner,$(CORNERS),$(TOP_DIR)/lut_t
 
 top-views: top-final
 	@for corner in $(CORNERS); do \
-	  $(call stage,$(TOP_DIR),views_$$corner) "$(TOP_DIR)/final.odb $(LANE_VIEWS) $(TOP_SETTINGS) flow/abstract.tcl flow/abstract_lef.py constraints/top_func.sdc" \
+	  $(call stage,$(TOP_DIR),views_$$corner) "$(TOP_DIR)/final.odb $(TOP_DIR)/final_$$corner.spef $(LANE_VIEWS) $(TOP_SETTINGS) flow/abstract.tcl flow/extraction.tcl flow/abstract_lef.py constraints/top_func.sdc" \
 	    "$(TOP_DIR)/lut_top_$$corner.lib" $(call layout,top,$(TOP_DIR),$(TOP_CPUS),flow/abstract.tcl,VIEW_CORNER=$$corner) || exit 1; \
 	done
 

@@ -8,6 +8,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sdc constraints/top_$mode.sdc
 set session "flat-timing $mode $corner"
+source flow/extraction.tcl
 
 proc fail {message} {
   global session
@@ -16,10 +17,11 @@ proc fail {message} {
 }
 
 # Check the inputs
+# Each level's SPEF of this corner holds sign-off's cut resistance and capacitance spread.
 set lane_netlist $lane_dir/final.v
-set lane_spef $lane_dir/final.spef
+set lane_spef [corner_spef $lane_dir/final $corner]
 set top_netlist $top_dir/final.v
-set top_spef $top_dir/final.spef
+set top_spef [corner_spef $top_dir/final $corner]
 foreach file [list $lane_netlist $lane_spef $top_netlist $top_spef $sdc] {
   if {![file readable $file]} {
     fail "missing $file"
@@ -37,6 +39,13 @@ set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
 if {![dict exists $cell_corners $corner]} {
   fail "no corner '$corner'"
 }
+foreach file [list $lane_spef $top_spef] {
+  set unit [spef_capacitance_unit $file]
+  if {$unit eq "" || $unit != [dict get $capacitance_spread $corner]} {
+    fail "$file has a capacitance unit of '$unit' pF, not the $corner corner's [dict get $capacitance_spread $corner]"
+  }
+}
+puts "$session: parasitics from $lane_spef and $top_spef, capacitance unit [dict get $capacitance_spread $corner] pF"
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef

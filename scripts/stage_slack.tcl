@@ -14,7 +14,8 @@ proc fail {message} {
 
 # Check the inputs
 set sdc constraints/lane_func.sdc
-foreach file [list $lane_dir/final.odb $lane_dir/final.spef $sdc] {
+set spef $lane_dir/final_slow.spef
+foreach file [list $lane_dir/final.odb $spef $sdc] {
   if {![file readable $file]} {
     fail "missing $file"
   }
@@ -36,7 +37,7 @@ foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 read_db $lane_dir/final.odb
-read_spef $lane_dir/final.spef
+read_spef $spef
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 puts "$session: timing read, worst slack [format %.3f [sta::worst_slack -max]] ns"
