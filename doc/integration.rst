@@ -31,13 +31,13 @@ The target reads the routed layouts in the build area and rebuilds none of them.
      - Outline, pins with their layers and positions, obstructions (the drawn shapes within 10 um of each signal pin, merged shapes elsewhere) and the TopMetal1 supply pins. The lane's is the one its views stage wrote. The top's is written the same way from the routed top, in the slow corner's session.
    * - Liberty
      - ``lut_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - Timing model at the block's pins with the block's clock tree included, at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C. Each corner is written in a session of its own from the functional SDC without its ``set_driving_cell`` lines, on the nominal extraction.
+     - Timing model at the block's pins with the block's clock tree included, at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C. Each corner is written in a session of its own from the functional SDC without its ``set_driving_cell`` lines, on that corner's SPEF.
    * - Netlist
      - ``lut_top.v``
      - Gate-level Verilog with the scan chains stitched, ``lut_lane`` kept as a module in the top. Copied from the routed layout.
    * - SPEF
      - ``lut_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - Extracted parasitics. The kit's extraction rules have a single corner, so the nominal extraction is written once and each corner's file scales its capacitance unit, by 1.12 (slow), 1.0 (typical) and 0.88 (fast). The frozen version is extracted from the routed database in a step of the views target, and the ECO's files are the ones its run wrote in the same way with the derived kit's rules.
+     - Extracted parasitics, as sign-off extracts them. The cuts take the technology LEF's resistance (20 ohms, 22 for Cont). The kit's extraction rules have a single corner, so the nominal extraction is written once and each corner's file scales its capacitance unit, by 1.12 (slow), 1.0 (typical) and 0.88 (fast). The files are the ones that the final stage wrote, and for the ECO the ones that its run wrote in the same way with the derived kit's rules and LEF.
    * - SDC
      - ``lut_top_func.sdc``, ``lut_top_shift.sdc``
      - Constraints of each mode, self-contained (see below). Each mode also has one file per corner, such as ``lut_top_func_fast.sdc``.

@@ -7,6 +7,7 @@ set corner $::env(VIEW_CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source flow/$level/settings.tcl
+source flow/extraction.tcl
 set_thread_count $::env(THREADS)
 
 # Cells from the derived kit where one is given, else from the platform and the PDK
@@ -17,12 +18,10 @@ if {$derived ne ""} {
   set tech_lef $derived/sg13g2_tech.lef
   set cell_lef $derived/sg13g2_stdcell.lef
   set cell_lib $derived/sg13g2_stdcell_[dict get $cell_corners $corner].lib
-  set rules $derived/IHP_rcx_patterns.rules
 } else {
   set tech_lef $platform/lef/sg13g2_tech.lef
   set cell_lef $platform/lef/sg13g2_stdcell.lef
   set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
-  set rules $platform/IHP_rcx_patterns.rules
 }
 
 # Read the technology, cells, memories and lane views
@@ -46,16 +45,13 @@ if {[llength $block_libs]} {
 }
 read_db $build/final.odb
 
-# Extraction at the rules' nominal values
-# The kit's rules hold one corner, so the corners' files differ only in their capacitance unit.
-if {$step eq "spef"} {
-  puts "handoff: extracting $design_top with $rules"
-  extract_parasitics -ext_model_file $rules
-  write_spef $::env(VIEW_SPEF)
-  exit
+# Read the SPEF of this corner, as the final stage or the ECO extracted it
+set spef $::env(VIEW_SPEF)
+set unit [spef_capacitance_unit $spef]
+if {$unit eq "" || $unit != [dict get $capacitance_spread $corner]} {
+  error "handoff: $spef has a capacitance unit of '$unit' pF, not the $corner corner's [dict get $capacitance_spread $corner]"
 }
-
-read_spef $::env(VIEW_SPEF)
+read_spef $spef
 
 # Timing and layout views, from the SDC without its port drivers
 # A view would count the driving cell of the clock port into every arc.

@@ -13,13 +13,6 @@ VIEW_LEVELS := lane top
 VIEW_MODES := func shift
 VIEW_WORK := $(VIEWS_DIR)/work
 
-# Capacitance of each corner's SPEF against the rules' nominal values
-# The kit's extraction rules hold a single corner, so each corner's SPEF is the nominal extraction with
-# its capacitance unit scaled, as in the ECO's corner files and as sign-off takes the slow corner.
-SPEF_SCALE_slow := 1.12
-SPEF_SCALE_typ := 1.0
-SPEF_SCALE_fast := 0.88
-
 # Layout, lane views and kit of each version and level
 layout_frozen_lane := $(FROZEN_LANE)
 layout_frozen_top := $(FROZEN_TOP)
@@ -48,7 +41,7 @@ VIEW_SLACKS :=
 define view_rules
 $(1)_$(2)_work := $(VIEW_WORK)/$(1)_$(2)
 $(1)_$(2)_name := $(VIEWS_DIR)/$(1)/$(2)/$(design_$(2))
-$(1)_$(2)_inputs := $(layout_$(1)_$(2))/final.odb $(call kit_files,$(1)) $(call lane_files,$(1),$(2)) flow/handoff.tcl flow/$(2)/settings.tcl
+$(1)_$(2)_inputs := $(layout_$(1)_$(2))/final.odb $(call kit_files,$(1)) $(call lane_files,$(1),$(2)) flow/handoff.tcl flow/extraction.tcl flow/$(2)/settings.tcl
 
 VIEW_FILES += $$($(1)_$(2)_name).gds $$($(1)_$(2)_name).v $$($(1)_$(2)_name).lef $$($(1)_$(2)_name)_pins.csv \
   $(foreach corner,$(CORNERS),$$($(1)_$(2)_name)_$(corner).lib $$($(1)_$(2)_name)_$(corner).spef) \
@@ -69,28 +62,12 @@ $$($(1)_$(2)_name)_pins.csv: $(layout_$(1)_$(2))/final.odb flow/pin_order.tcl $(
 	@mkdir -p $$(@D)
 	$(call layout,$(2),$(layout_$(1)_$(2)),$(VIEWS_CPUS),flow/pin_order.tcl,$(if $(kit_$(1)),KIT_DIR=$(kit_$(1))) PINS_FILE=$$@)
 
-# Take the nominal extraction from the frozen database, or the ECO's own nominal SPEF
-ifeq ($(1),frozen)
-$$($(1)_$(2)_work)/nominal.spef: $$($(1)_$(2)_inputs)
-	@mkdir -p $$(@D)
-	$(call handoff,$(1),$(2),VIEW_STEP=spef VIEW_CORNER=typ VIEW_SPEF=$$@) > $$(@D)/spef.log 2>&1 || { tail -n 20 $$(@D)/spef.log; exit 1; }
-
-$(foreach corner,$(CORNERS),
-$$($(1)_$(2)_name)_$(corner).spef: $$($(1)_$(2)_work)/nominal.spef
-	@mkdir -p $$(@D)
-	sed '0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT $(SPEF_SCALE_$(corner)) PF/' $$< > $$@
-)
-else
-$$($(1)_$(2)_work)/nominal.spef: $(layout_$(1)_$(2))/final_typ.spef
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
+# Take each corner's SPEF as the final stage or the ECO wrote it
 $(foreach corner,$(CORNERS),
 $$($(1)_$(2)_name)_$(corner).spef: $(layout_$(1)_$(2))/final_$(corner).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 )
-endif
 
 # Take the lane's views as its views stage wrote them, and write the top's in the same way
 ifeq ($(2),lane)
@@ -105,8 +82,9 @@ $$($(1)_$(2)_name)_$(corner).lib: $(lanes_$(1))/lut_lane_$(corner).lib
 )
 else
 $(foreach corner,$(CORNERS),
-$$($(1)_$(2)_work)/$(design_$(2))_$(corner).lib: $$($(1)_$(2)_inputs) $$($(1)_$(2)_work)/nominal.spef constraints/$(2)_func.sdc
-	$(call handoff,$(1),$(2),VIEW_STEP=abstract VIEW_CORNER=$(corner) VIEW_SPEF=$$($(1)_$(2)_work)/nominal.spef) \
+$$($(1)_$(2)_work)/$(design_$(2))_$(corner).lib: $$($(1)_$(2)_inputs) $$($(1)_$(2)_name)_$(corner).spef constraints/$(2)_func.sdc
+	@mkdir -p $$(@D)
+	$(call handoff,$(1),$(2),VIEW_STEP=abstract VIEW_CORNER=$(corner) VIEW_SPEF=$$($(1)_$(2)_name)_$(corner).spef) \
 	  > $$($(1)_$(2)_work)/abstract_$(corner).log 2>&1 || { tail -n 20 $$($(1)_$(2)_work)/abstract_$(corner).log; exit 1; }
 
 $$($(1)_$(2)_name)_$(corner).lib: $$($(1)_$(2)_work)/$(design_$(2))_$(corner).lib
