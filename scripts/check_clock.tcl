@@ -7,6 +7,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
   set ::env(VIEW_CORNER) typ
 }
 source flow/setup.tcl
+source flow/extraction.tcl
 
 # Settings of a planted fault
 if {[info exists ::env(CHECK_OVERRIDES)]} {
@@ -30,7 +31,7 @@ proc verdict {ok text} {
 
 # Parasitics of the routed wires, else estimates
 if {$stage in {route final}} {
-  extract_wires $build/check_clock.spef
+  time_corners $build/check_clock [lef_layers $tech_lef] $corners
 } else {
   estimate_parasitics -placement
 }

@@ -5,6 +5,7 @@ set build $::env(LEVEL_DIR)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
 set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 source flow/setup.tcl
+source flow/extraction.tcl
 
 # Pick the mode's SDC, named as the functional one with the mode in place of func
 if {[info exists ::env(CHECK_SDC)]} {
@@ -30,8 +31,8 @@ proc verdict {ok text} {
   }
 }
 
-# Extract the routed wires
-extract_wires $build/check_clock_slew_$mode.spef
+# Extract the routed wires as sign-off does
+time_corners $build/check_clock_slew_$mode [lef_layers $tech_lef] $corners
 
 # Slew limits on clock paths that the SDC sets
 # Only set_max_transition -clock_path counts. A limit without a clock list holds for every clock.
