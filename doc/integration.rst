@@ -181,9 +181,9 @@ Clocks and resets
    * - Item
      - Requirement
    * - ``clk_pix``
-     - 108 MHz (9.259 ns), with 0.3 ns of setup uncertainty
+     - 108 MHz (9.259 ns), the only rated frequency, with 0.3 ns of setup uncertainty
    * - ``clk_ring``
-     - 50 MHz (20.0 ns), with 0.6 ns of setup uncertainty
+     - 50 MHz (20.0 ns), the only rated frequency, with 0.6 ns of setup uncertainty
    * - Hold uncertainty
      - 50 ps on both clocks
    * - Relation
@@ -192,6 +192,8 @@ Clocks and resets
      - At least 320 ns for ``rst_pix_n`` and ``rst_ring_n``
    * - Clocks during reset
      - Both clocks must run while either reset is low
+   * - Clock stop
+     - Either clock may stop while both resets are high. Nothing is lost: writes wait in the FIFO, or are refused once it is full
    * - Reset assertion
      - Asynchronous, at any time
 
@@ -245,7 +247,7 @@ The block is one node on your control ring. Each request returns in its header a
 
 The table can only be written in cycles without pixels, so load or change it during vertical blanking. A full table loads well within the blanking of a UHD 50p frame (see *Lukmanier-LUT interface*, section Writing points). During continuous video a table write waits for the next idle cycle and holds the writes behind it. The ring then refuses writes once the FIFO is full.
 
-Read STATUS after any reset of your chip and from time to time during operation. If PIX_RESET is set, the lanes have returned to their default registers and writes in flight were lost. Rewrite the lane registers and COMMIT, and rewrite the table if a load was in progress. If RING_RESET is set, the lanes kept their settings but the readable copy was reset and writes in the FIFO were lost. Rewrite the lane registers and any table points sent since the last STATUS read. A packet that was on its way in during the reset, and every packet of a burst that was still running when the block left reset, is dropped and never returns. Send such packets again after a cycle with ``ring_in_valid`` 0 (see *Lukmanier-LUT interface*, section Node behaviour).
+Read STATUS after any reset of your chip and from time to time during operation. If PIX_RESET is set, the lanes have returned to their default registers and writes in flight were lost. Rewrite the lane registers and COMMIT, and rewrite the table if a load was in progress. If RING_RESET is set, the lanes kept their settings but the readable copy was reset and writes in the FIFO were lost. Rewrite the lane registers, then COMMIT, and rewrite any table points sent since the last STATUS read that showed FIFO_EMPTY. If a STATUS read does not come back whole, recover as if PIX_RESET and RING_RESET were both set. A packet that was on its way in during the reset, and every packet of a burst that was still running when the block left reset, is dropped and never returns. Send such packets again after a cycle with ``ring_in_valid`` 0 (see *Lukmanier-LUT interface*, section Node behaviour).
 
 Scan
 ----

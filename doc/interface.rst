@@ -270,7 +270,7 @@ The codes of R, G and B give the cell of the look-up table along the red, green 
 - rem = c - 273 x i
 - f = (rem x 3841) >> 12
 
-This scales the code by 15/4095. The cell index i is 0 to 14 and the fraction f is 0 to 256, where 256 means exactly 1. Code 4095 gives i = 14 and f = 256, so the top code reaches grid point 15 exactly. Code 4094 gives i = 14 and f = 255.
+This scales the code by about 15/4095. The cell index i is 0 to 14 and the fraction f is 0 to 256, where 256 means exactly 1. Code 4095 gives i = 14 and f = 256, so the top code reaches grid point 15 exactly. Code 4094 gives i = 14 and f = 255.
 
 Trilinear interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,7 +312,7 @@ Writing points
 
 A point in banks 0 to 5 takes one memory write. A point with r and g odd is held twice: as the lower half of word b (for b <= 14) and as the upper half of word b - 1 (for b >= 1). It takes two writes, the lower half first, or one write for b = 0 or b = 15.
 
-The memories are single-ported, so a write can only use a cycle in which the lane reads no pixel. Such a cycle is an idle slot: a cycle in which no pixel is at the lane's bank-address stage. A write waiting at the head of the lane's queue takes the first idle slot, and the second half of a pair write takes the next idle slot after that. Since all lanes see the same beats and the same pixels, all lanes write in the same cycles.
+The memories are single-ported, so a write can only use a cycle in which the lane reads no pixel. Such a cycle is an idle slot: a cycle in which no pixel is at the lane's bank-address stage. A write waiting at the head of the lane's queue takes the first idle slot, and the second half of a pair write takes the next idle slot after that. A later write can take an idle slot from the second cycle after the last slot of the write ahead of it. With no video and no write ahead of it, a write takes its slot within 15 ``clk_pix`` cycles after the header of its done answer leaves on ``ring_out_*``, and the second half of a pair write takes the cycle after. Since all lanes see the same beats and the same pixels, all lanes write in the same cycles.
 
 A write changes the output from the first pixel that reads after its slot. Between the two halves of a pair write, a cell that reads the lower copy sees the new value and a cell that reads the upper copy sees the old one. A table that must change between frames is therefore written during vertical blanking. At UHD 50p the blanking has up to 86,400 idle cycles (800 us), and a full table at the ring's packet rate takes 4,096 x 40 ns = 164 us.
 
@@ -342,7 +342,7 @@ With continuous video and no idle slot, a table write waits at the head and hold
 Commit
 ~~~~~~
 
-Lane registers are written into shadow registers. A commit write arms a copy of all shadow registers into the active registers, which the pixel pipeline uses. The copy takes effect with the first pixel of a frame (``tuser`` 1) that enters the lane after the commit was armed: that pixel and every later one use the new settings, and every earlier pixel uses the old ones. Configuration therefore never changes inside a frame. From the cycle the commit is armed until the frame's first pixel has passed every pipeline stage (at most 24 cycles after the frame start), register writes wait at the head of the queue, and so do the writes behind them. Send register writes for the next frame after that frame has started. A commit that lands within a few cycles of a frame start takes effect either at that frame or at the next one. In both cases each frame uses one set of settings.
+Lane registers are written into shadow registers. A commit write arms a copy of all shadow registers into the active registers, which the pixel pipeline uses. The copy takes effect with the first pixel of a frame (``tuser`` 1) that enters the lane after the commit was armed: that pixel and every later one use the new settings, and every earlier pixel uses the old ones. Configuration therefore never changes inside a frame. From the cycle the commit is armed until the frame's first pixel has passed every pipeline stage (at most 24 cycles after the frame start), register writes wait at the head of the queue, and so do the writes behind them. Send register writes for the next frame after that frame has started. A commit whose data word the node samples at least 14 ``clk_pix`` cycles before the first beat of a frame is sampled, with no write ahead of it, takes effect at that frame. A commit closer to the frame start takes effect either at that frame or at the next one. In both cases each frame uses one set of settings.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -430,7 +430,7 @@ A packet is two consecutive valid words: a header and a data word. The first val
 Node behaviour
 ~~~~~~~~~~~~~~
 
-Every word sampled while the node is out of reset, valid or not, appears on ``ring_out_valid`` and ``ring_out_data`` exactly 3 ``clk_ring`` cycles after it is sampled on ``ring_in_*``. The node performs a packet whose NODE equals its number, whose OP is 1 or 2 and whose STATUS is 0. It then sets STATUS to 1 (done) or 2 (refused) in the forwarded header and, for a read that is done, replaces the data word with the value read. A refused read keeps its data word. All other words are forwarded unchanged, so a packet that has been performed is never performed again.
+A word that the node samples on ``ring_in_*`` at edge n, valid or not, is on ``ring_out_valid`` and ``ring_out_data`` for sampling at edge n + 3, unless the node enters reset before that edge. The node performs a packet whose NODE equals its number, whose OP is 1 or 2 and whose STATUS is 0. It then sets STATUS to 1 (done) or 2 (refused) in the forwarded header and, for a read that is done, replaces the data word with the value read. A refused read keeps its data word. All other words are forwarded unchanged, so a packet that has been performed is never performed again.
 
 A node that leaves reset cannot tell a header from a data word, because the host may be in the middle of a burst. After a reset of the ring domain, the node therefore takes a valid word only if it has sampled ``ring_in_valid`` at 0 at an earlier ``clk_ring`` edge and has taken every valid word since. The edge that shows the gap may be the last edge of the reset, which is the second rising edge after ``rst_ring_n`` rises (see Ring reset). A valid word that is not taken is neither performed nor forwarded. It leaves with ``ring_out_valid`` 0, and its bits still appear on ``ring_out_data``. A burst that is still running when the node leaves reset is thus dropped whole, the nodes after this one see a gap in its place and stay aligned, and the node takes part again from the first word after the next gap, which is a header. The host learns of the loss because the dropped packets never return and RING_RESET is set in STATUS, and it sends them again.
 
@@ -481,7 +481,7 @@ Address map
      - Description
    * - 0
      - PIX_RESET
-     - Sticky. Set when the pixel domain has been reset, which reset every lane register and the copy. Reads 1 after the first reset
+     - Sticky. Set when the pixel domain has been reset, which reset every lane register and the copy. Reads 1 after the first reset. Held at 1 while the pixel domain is in reset, so a read during the reset does not clear it. The first read after ``rst_pix_n`` falls can still return the old value, with PIX_READY 0
    * - 1
      - RING_RESET
      - Sticky. Set by a ring-domain reset, which reset the copy and emptied the FIFO but left the lanes' registers as they were. Reads 1 after reset
@@ -501,7 +501,7 @@ Address map
      -
      - 0
 
-A read of STATUS returns the bits and clears PIX_RESET and RING_RESET, unless the event that sets a bit happens in the same cycle, in which case the bit stays set.
+A read of STATUS returns the bits and clears PIX_RESET and RING_RESET, unless the event that sets a bit happens in the same cycle, in which case the bit stays set. A read that the node has performed clears them even when its answer is lost on the ring.
 
 Outcomes
 ~~~~~~~~
@@ -527,7 +527,7 @@ The node answers each request as follows.
      - the write enters the FIFO
      - the FIFO is full or not ready (PIX_READY 0)
    * - Read lane register (defined address, COMMIT excluded)
-     - always, with the copy's value
+     - always, with the copy's value in bits [15:0] and 0 in bits [31:16]
      -
    * - Write table point
      - the write enters the FIFO
@@ -541,26 +541,26 @@ The copy of a lane register is updated when its write is done, so a read returns
 Resets
 ------
 
-The two resets are independent. Each is asserted asynchronously at its port and released inside the block by a synchronizer in the reset's own clock. Both clocks must run while either reset is asserted, and each reset must be held low for at least 320 ns (16 ``clk_ring`` cycles, 35 ``clk_pix`` cycles). That time covers the synchronizers of both domains and the sequence that empties the FIFO from both sides.
+The two resets are independent. Each port is asynchronous, and a synchronizer in the reset's own clock takes it into the block, so that the domain enters and leaves reset on its clock's edges. A port edge inside the setup and hold window of a clock edge can count as before or after that clock edge in the edge counts below. The block is rated at 108 MHz on ``clk_pix`` and 50 MHz on ``clk_ring``. Either clock may stop while both resets are high, and the block loses nothing: writes wait in the FIFO, or are refused once it is full. Both clocks must run while either reset is asserted, and each reset must be held low for at least 320 ns (16 ``clk_ring`` cycles, 34.6 ``clk_pix`` cycles). That time covers the synchronizers of both domains and the sequence that empties the FIFO from both sides.
 
 Pixel reset
 ~~~~~~~~~~~
 
-While ``rst_pix_n`` is low, the pixel domain takes no beat and presents no result (``m_axis_tvalid`` 0), and the ring refuses every write that needs the FIFO. The lanes enter reset together, two or three ``clk_pix`` cycles after the port falls, synchronously to ``clk_pix``, so a memory access in progress is never cut short. Every pipeline stage is emptied and every lane register, shadow and active, returns to its reset value. The table keeps its contents. Writes still in the FIFO or in the lanes' queues are lost. In the ring domain the copy of the lane registers returns to its reset values and PIX_RESET is set, so the copy agrees with the lanes again.
+No beat sampled after ``rst_pix_n`` falls is processed. Results already in the pipeline can still come out until the second rising edge of ``clk_pix`` after the fall. Just after that edge every ``m_axis_*`` output, ``m_axis_tdata`` included, changes to 0, and it stays 0 until the first result after the reset. The ring refuses every write that needs the FIFO whose data word it samples after the fall, and every STATUS read whose data word it samples after the fall returns PIX_READY 0. The lanes enter reset together, two or three ``clk_pix`` cycles after the port falls, synchronously to ``clk_pix``, so a memory access in progress is never cut short. Every pipeline stage is emptied and every lane register, shadow and active, returns to its reset value. The table keeps its contents. Writes still in the FIFO or in the lanes' queues are lost. A pair write that the reset finds between its halves keeps only its lower copy new. In the ring domain the copy of the lane registers returns to its reset values and PIX_RESET is set, so the copy agrees with the lanes again.
 
-The first beat that is processed after a pixel reset is the one sampled at the third rising edge of ``clk_pix`` after ``rst_pix_n`` rises. Earlier beats are dropped. The ring accepts writes again within 8 ``clk_ring`` cycles after ``rst_pix_n`` rises (PIX_READY 1).
+The first beat that is processed after a pixel reset is the one sampled at the third rising edge of ``clk_pix`` after ``rst_pix_n`` rises. Earlier beats are dropped. The ring takes writes again (PIX_READY 1) for every request whose data word it samples at the third rising edge of ``clk_ring`` after ``rst_pix_n`` rises or later.
 
 Ring reset
 ~~~~~~~~~~
 
-While ``rst_ring_n`` is low, ``ring_out_valid`` and ``ring_out_data`` are 0 and ring words are dropped, not forwarded. A packet that the reset cuts is lost, and the nodes after this one see its header alone, which they forward without performing it. The copy of the lane registers and SCRATCH return to their reset values, RING_RESET is set, and the FIFO is emptied. The lanes keep their registers, their table and their queues, and video continues without a break. Writes in the FIFO are lost. The host sees RING_RESET and rewrites the lane registers so that the copy and the lanes agree again.
+The node forwards and performs words as usual until the second rising edge of ``clk_ring`` after ``rst_ring_n`` falls, and enters reset just after it. From then on ``ring_out_valid`` and ``ring_out_data`` are 0 and ring words are dropped, not forwarded. A packet that the reset cuts is lost, and the nodes after this one see its header alone, which they forward without performing it. The copy of the lane registers and SCRATCH return to their reset values, RING_RESET is set, and the FIFO is emptied. The lanes keep their registers, their table and their queues, and video continues without a break. Writes in the FIFO are lost. The host sees RING_RESET and rewrites the lane registers, then COMMIT, so that the copy and the lanes agree again.
 
-Words sampled at the first and second rising edges of ``clk_ring`` after ``rst_ring_n`` rises are dropped. From the third edge on, the node takes words as Node behaviour describes, so the earliest packet that is performed has its header at the third edge and ``ring_in_valid`` 0 at the second. A host that keeps the ring idle until the release and sends its first packet at the third edge or later never loses it.
+Words sampled at the first and second rising edges of ``clk_ring`` after ``rst_ring_n`` rises are dropped, and in their place ``ring_out_valid`` and ``ring_out_data`` are 0 for sampling at the fourth and fifth edges. From the third edge on, the node takes words as Node behaviour describes, so the earliest packet that is performed has its header at the third edge and ``ring_in_valid`` 0 at the second. A host that keeps the ring idle until the release and sends its first packet at the third edge or later never loses it. After a ring reset alone, the FIFO takes writes from the first packet that the node performs.
 
 The FIFO under reset
 ~~~~~~~~~~~~~~~~~~~~
 
-A reset of either domain only discards whole writes. The domain that is not in reset learns of the other's reset through a synchronizer, stops pushing or popping first, and only then are both FIFO pointers cleared, each side synchronously in its own clock. The FIFO storage has no reset. A write that the pixel side has started to broadcast is always broadcast whole, and a write is never taken from an entry that is being cleared. A write done in the last 3 ``clk_ring`` cycles before the ring side sees a pixel reset can still be lost, and PIX_RESET then tells the host.
+A reset of either domain only discards whole writes. The domain that is not in reset learns of the other's reset through a synchronizer, stops pushing or popping first, and only then are both FIFO pointers cleared, each side synchronously in its own clock. The FIFO storage has no reset. A write that the pixel side has started to broadcast is always broadcast whole, and a write is never taken from an entry that is being cleared.
 
 Test
 ----
