@@ -19,7 +19,7 @@ set_timing_derate -late 1.05 -net_delay
 # Scan held off in functional mode, so only the functional data inputs of the scan flops are timed.
 set_case_analysis 0 [get_ports scan_en]
 
-# Reset synchronizers are in use outside test mode, so the reset ports reach only their chains.
+# Reset synchronizers are in use outside test mode, so the reset ports reach only the synchronizers.
 set_case_analysis 0 [get_ports test_mode]
 
 # Crossings between the clocks
@@ -32,8 +32,8 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_ring]
 
 # Reset ports
-# Both resets are asserted asynchronously and enter only reset synchronizers, so they get a bound
-# instead of a budget, and no hold check.
+# Both resets are asynchronous and enter only two-stage synchronizers, so they get a bound instead
+# of a budget, and no hold check.
 set_max_delay 9.0 -ignore_clock_latency -from [get_ports {rst_pix_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_pix_n rst_ring_n}]
 

@@ -71,7 +71,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from = ["rst_pix_n", "rst_ring_n"]
 modes = ["func"]
-reason = "each reset port enters only its own synchronizer outside test mode"
+reason = "outside test mode each reset port reaches only two-stage synchronizers: rst_pix_n one in clk_pix and two in clk_ring, one of which it clears at once and whose output a single register samples before any decision, and rst_ring_n one in each clock; every other register takes a reset that a synchronizer asserts and releases on its own clock edge"
 
 # Write FIFO between the ring and pixel clocks
 [[crossing]]
