@@ -100,9 +100,11 @@ module lut_ring_node #(
   end
 
   // Output stage
+  // The output registers take the reset at their data inputs, so the next node sees the ports
+  // change only at a clock edge.
   wire [1:0] outcome = request_done ? STATUS_DONE : STATUS_REFUSED;
 
-  always @(posedge clk_ring or negedge rst_n) begin
+  always @(posedge clk_ring) begin
     if (!rst_n) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= 32'd0;

@@ -19,7 +19,9 @@ module lut_stream_merge #(
 );
 
   // Sideband, taken from lane 0 since the lanes run in lockstep
-  always @(posedge clk or negedge rst_n) begin
+  // The output registers take the reset at their data inputs, so the formatter sees the ports
+  // change only at a clock edge, as with any other result.
+  always @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tuser <= 1'b0;
@@ -37,12 +39,12 @@ module lut_stream_merge #(
 
   lut_clock_gate u_gate (
     .clk         (clk),
-    .enable      (result_valid),
+    .enable      (result_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (result_clock)
   );
 
-  always @(posedge result_clock or negedge rst_n) begin
+  always @(posedge result_clock) begin
     if (!rst_n) begin
       pixels <= {30*LANES{1'b0}};
     end else begin
