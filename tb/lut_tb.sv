@@ -678,15 +678,11 @@ module lut_tb;
     scratch_model = '0;
   end
 
-  always @(negedge rst_ring_n) begin
-    expect_header = 1;
-    ring_aligned = 0;
-  end
-
   always @(posedge clk_ring) begin
     int slot;
     int previous;
     longint after_fall;
+    bit running;
 
     // compare the output with the word sampled three edges ago
     previous = int'((ring_edge + 5) % 8);
@@ -734,14 +730,19 @@ module lut_tb;
     end
 
     // sample the input and pair headers with data words
+    // The node still takes the word at the first edge after the fall and performs its packet at the
+    // second edge, so the pairing and the alignment end only from the second edge. The word itself
+    // never leaves, because the outputs are 0 by its turn.
+    running = rst_ring_n === 1'b1 || ring_edge == ring_fall_edge;
     slot = int'(ring_edge % 8);
     history_valid[slot] = ring_in_valid;
     history_data[slot] = ring_in_data;
-    history_handled[slot] = rst_ring_n === 1'b1 && ring_edge >= ring_accept_edge;
-    history_zero[slot] = ring_reset_seen && !history_handled[slot];
+    history_zero[slot] = ring_reset_seen && !(rst_ring_n === 1'b1 && ring_edge >= ring_accept_edge);
+    history_handled[slot] = running && ring_edge >= ring_accept_edge;
     history_unknown[slot] = !ring_reset_seen;
     history_dropped[slot] = history_handled[slot] && ring_in_valid === 1'b1 && !ring_aligned;
     if (history_dropped[slot]) history_handled[slot] = 0;
+    if (!running) ring_aligned = 0;
     // Align at the first gap, which may be sampled in the last cycle of the reset.
     if (rst_ring_n === 1'b1 && ring_edge + 1 >= ring_accept_edge && ring_in_valid !== 1'b1) ring_aligned = 1;
     history_kind[slot] = 0;
