@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began, by engineers who had no part in it and worked from the requirements and the plan alone. Each fault below was shown with a concrete failing case. The plan was changed as the table says, and no requirement was eased. A second reading of the plan later added six cases (R2-1 to R2-6), the first placement added one (P-1), and a review of the area reduction of the lane, read against the requirements before its RTL was written, added four (R3-1 to R3-4). That reduction was built as run 13 and not adopted, so the fixes of R3-1 to R3-4 hold for its RTL and not for the repository's. The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the flow step that covers each case.
+The plan was reviewed before design work began, by engineers who had no part in it and worked from the requirements and the plan alone. Each fault below was shown with a concrete failing case. The plan was changed as the table says, and no requirement was eased. A second reading of the plan later added six cases (R2-1 to R2-6), the first placement added one (P-1), and a review of the area reduction of the lane, read against the requirements before its RTL was written, added four (R3-1 to R3-4). That reduction was built as run 13 and not adopted, so the fixes of R3-1 to R3-4 hold for its RTL and not for the repository's. A review of the resets and of the timing across the lane boundary, after release 1.0, added three (R4-1 to R4-3). The last column names the testbench run (``+test=NAME`` of the top-level testbench) or the flow step that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +85,8 @@ The plan was reviewed before design work began, by engineers who had no part in 
    * - R2-4
      - Only ``rst_ring_n`` is asserted while the host streams packets back to back, and it is released between a header and its data word. The node takes the data word as a header. A data word 0x0110_0002 becomes a write of SCRATCH with the next header as data, and every later packet of the burst is paired wrongly. A node whose reset cuts a packet hands the same misaligned burst to the nodes after it.
      - high
-     - After a ring reset the node takes a valid word only after a gap, which may be sampled at the last edge of the reset. A burst that runs through the release is dropped whole and leaves with ``ring_out_valid`` 0, so the nodes after it see a gap. The host finds the packets missing and RING_RESET set, and sends them again. The ring node's RTL drops words until a gap, but does not yet count a gap at the last edge of the reset.
-     - ``reset_ring``, which also runs ``ring_reset_burst`` (release at 11 word positions of a gapless four-packet burst whose data words are write requests) and ``ring_reset_cut`` (reset asserted at 16 positions of an 18-packet burst, with a second node modelled after the block); the model's self-test. ``reset_ring`` used to expect a packet at the third edge after release inside a gapless burst to be performed. The rule drops that burst, so the packet now follows a gap at the second edge, and the gapless burst is expected to be dropped. The run fails on the present RTL at the gap in the last reset edge
+     - After a ring reset the node takes a valid word only after a gap, which may be sampled at the last edge of the reset. A burst that runs through the release is dropped whole and leaves with ``ring_out_valid`` 0, so the nodes after it see a gap. The host finds the packets missing and RING_RESET set, and sends them again.
+     - ``reset_ring``, which also runs ``ring_reset_burst`` (release at 11 word positions of a gapless four-packet burst whose data words are write requests) and ``ring_reset_cut`` (reset asserted at 16 positions of an 18-packet burst, with a second node modelled after the block); the model's self-test. ``reset_ring`` used to expect a packet at the third edge after release inside a gapless burst to be performed. The rule drops that burst, so the packet now follows a gap at the second edge, and the gapless burst is expected to be dropped
    * - R2-5
      - The stream and ring inputs have a minimum input delay of 0 ns. A register loaded straight from ``s_axis_tdata`` and clocked at the mean arrival of the tree misses hold at the fast corner by the clock's insertion delay, and padding all 228 stream and ring input bits with delay cells goes against DR-8.
      - medium
@@ -122,3 +122,18 @@ The plan was reviewed before design work began, by engineers who had no part in 
      - low
      - The attempt's entry holds one kind bit (table or not), the 12-bit address and 30 bits of data, 43 bits in all. A commit is a register entry with address bit 11 set.
      - Run 13's lane testbench ``queue`` and ``bus``: table, register and commit writes through every entry, and writes to undefined addresses
+   * - R4-1
+     - ``rst_pix_n`` falls 0.1 cycle after a ``clk_ring`` edge. A table write whose data word is sampled 1.9 cycles later is answered done and then lost when the reset empties the FIFO, and a STATUS read decided 0.9 cycles after the fall shows PIX_READY 1, because the ring side learns of the reset only through a two-stage synchronizer and the FIFO's halt register.
+     - high
+     - A flag that ``rst_pix_n`` clears at once and a synchronizer in ``clk_ring`` releases is sampled by one register at the edge that takes a request's data word. The outcome in the header, the push and PIX_READY all follow that register, so every request decided after the fall finds the FIFO not ready.
+     - ``reset_decide``: table, register and STATUS requests back to back while ``rst_pix_n`` falls at 40 positions a fifth of a ``clk_ring`` cycle apart
+   * - R4-2
+     - ``rst_ring_n`` falls 0.3 ns before a ``clk_ring`` edge while a write for the next node passes. The 33 registers that drive ``ring_out_*`` are cleared straight from the port at different times, so the next node can sample ``ring_out_valid`` 1 with a partly cleared data word and perform it. ``rst_pix_n`` does the same to ``m_axis_*``.
+     - high
+     - The ring node, the register file and the output merge take resets that a synchronizer asserts and releases on their own clock, and the registers that drive the ports take them at their data inputs, so the ports change only at a clock edge. The interface gives the edge from which each output is 0.
+     - ``reset_edges``: each reset alone and both together, falling at five points of a cycle, idle and with traffic on the stream and the ring; a monitor in every run that fails on a change of ``ring_out_*`` or ``m_axis_*`` away from a rising edge of its clock
+   * - R4-3
+     - Flat timing and the lanes' timing views read an extraction with 2 ohms a cut and nominal capacitance at every corner, where sign-off takes the technology LEF's cut resistance and scales the capacitance by 1.12 at slow and 0.88 at fast. Hold across the lane boundary at the fast corner was up to 0.03 ns better there than at sign-off, as large as the margin shown.
+     - medium
+     - The final stage writes one SPEF per corner with the LEF's cut resistance and sign-off's capacitance spread. The lanes' views, the hand-off views and flat timing read them, each corner in a session of its own.
+     - ``make flat-timing`` and ``make flat-timing-eco``, and the top's sign-off of both versions with the lanes' new views

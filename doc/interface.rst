@@ -430,7 +430,7 @@ A packet is two consecutive valid words: a header and a data word. The first val
 Node behaviour
 ~~~~~~~~~~~~~~
 
-A word that the node samples on ``ring_in_*`` at edge n, valid or not, is on ``ring_out_valid`` and ``ring_out_data`` for sampling at edge n + 3, unless the node enters reset before that edge. The node performs a packet whose NODE equals its number, whose OP is 1 or 2 and whose STATUS is 0. It then sets STATUS to 1 (done) or 2 (refused) in the forwarded header and, for a read that is done, replaces the data word with the value read. A refused read keeps its data word. All other words are forwarded unchanged, so a packet that has been performed is never performed again.
+A word that the node samples on ``ring_in_*`` at edge n, valid or not, is on ``ring_out_valid`` and ``ring_out_data`` for sampling at edge n + 3, unless the node enters reset before edge n + 2. The node performs a packet whose NODE equals its number, whose OP is 1 or 2 and whose STATUS is 0. It then sets STATUS to 1 (done) or 2 (refused) in the forwarded header and, for a read that is done, replaces the data word with the value read. A refused read keeps its data word. All other words are forwarded unchanged, so a packet that has been performed is never performed again.
 
 A node that leaves reset cannot tell a header from a data word, because the host may be in the middle of a burst. After a reset of the ring domain, the node therefore takes a valid word only if it has sampled ``ring_in_valid`` at 0 at an earlier ``clk_ring`` edge and has taken every valid word since. The edge that shows the gap may be the last edge of the reset, which is the second rising edge after ``rst_ring_n`` rises (see Ring reset). A valid word that is not taken is neither performed nor forwarded. It leaves with ``ring_out_valid`` 0, and its bits still appear on ``ring_out_data``. A burst that is still running when the node leaves reset is thus dropped whole, the nodes after this one see a gap in its place and stay aligned, and the node takes part again from the first word after the next gap, which is a header. The host learns of the loss because the dropped packets never return and RING_RESET is set in STATUS, and it sends them again.
 
@@ -546,14 +546,14 @@ The two resets are independent. Each port is asynchronous, and a synchronizer in
 Pixel reset
 ~~~~~~~~~~~
 
-No beat sampled after ``rst_pix_n`` falls is processed. Results already in the pipeline can still come out until the second rising edge of ``clk_pix`` after the fall. Just after that edge every ``m_axis_*`` output, ``m_axis_tdata`` included, changes to 0, and it stays 0 until the first result after the reset. The ring refuses every write that needs the FIFO whose data word it samples after the fall, and every STATUS read whose data word it samples after the fall returns PIX_READY 0. The lanes enter reset together, two or three ``clk_pix`` cycles after the port falls, synchronously to ``clk_pix``, so a memory access in progress is never cut short. Every pipeline stage is emptied and every lane register, shadow and active, returns to its reset value. The table keeps its contents. Writes still in the FIFO or in the lanes' queues are lost. A pair write that the reset finds between its halves keeps only its lower copy new. In the ring domain the copy of the lane registers returns to its reset values and PIX_RESET is set, so the copy agrees with the lanes again.
+No beat sampled after ``rst_pix_n`` falls is processed. Results already in the pipeline can still come out at the first and second rising edges of ``clk_pix`` after the fall. At the third edge every ``m_axis_*`` output, ``m_axis_tdata`` included, changes to 0, and it stays 0 until the first result after the reset. The ring refuses every write that needs the FIFO whose data word it samples after the fall, and every STATUS read whose data word it samples after the fall returns PIX_READY 0. The lanes enter reset together, two or three ``clk_pix`` cycles after the port falls, synchronously to ``clk_pix``, so a memory access in progress is never cut short. Every pipeline stage is emptied and every lane register, shadow and active, returns to its reset value. The table keeps its contents. Writes still in the FIFO or in the lanes' queues are lost. A pair write that the reset finds between its halves keeps only its lower copy new. In the ring domain the copy of the lane registers returns to its reset values and PIX_RESET is set, so the copy agrees with the lanes again.
 
 The first beat that is processed after a pixel reset is the one sampled at the third rising edge of ``clk_pix`` after ``rst_pix_n`` rises. Earlier beats are dropped. The ring takes writes again (PIX_READY 1) for every request whose data word it samples at the third rising edge of ``clk_ring`` after ``rst_pix_n`` rises or later.
 
 Ring reset
 ~~~~~~~~~~
 
-The node forwards and performs words as usual until the second rising edge of ``clk_ring`` after ``rst_ring_n`` falls, and enters reset just after it. From then on ``ring_out_valid`` and ``ring_out_data`` are 0 and ring words are dropped, not forwarded. A packet that the reset cuts is lost, and the nodes after this one see its header alone, which they forward without performing it. The copy of the lane registers and SCRATCH return to their reset values, RING_RESET is set, and the FIFO is emptied. The lanes keep their registers, their table and their queues, and video continues without a break. Writes in the FIFO are lost. The host sees RING_RESET and rewrites the lane registers, then COMMIT, so that the copy and the lanes agree again.
+The node forwards and performs words as usual up to the second rising edge of ``clk_ring`` after ``rst_ring_n`` falls, and enters reset just after it. At the third edge ``ring_out_valid`` and ``ring_out_data`` change to 0, and from then on ring words are dropped, not forwarded. A packet that the reset cuts is lost, and the nodes after this one see its header alone, which they forward without performing it. The copy of the lane registers and SCRATCH return to their reset values, RING_RESET is set, and the FIFO is emptied. The lanes keep their registers, their table and their queues, and video continues without a break. Writes in the FIFO are lost. The host sees RING_RESET and rewrites the lane registers, then COMMIT, so that the copy and the lanes agree again.
 
 Words sampled at the first and second rising edges of ``clk_ring`` after ``rst_ring_n`` rises are dropped, and in their place ``ring_out_valid`` and ``ring_out_data`` are 0 for sampling at the fourth and fifth edges. From the third edge on, the node takes words as Node behaviour describes, so the earliest packet that is performed has its header at the third edge and ``ring_in_valid`` 0 at the second. A host that keeps the ring idle until the release and sends its first packet at the third edge or later never loses it. After a ring reset alone, the FIFO takes writes from the first packet that the node performs.
 
