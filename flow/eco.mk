@@ -27,7 +27,7 @@ check_kit = $(PYTHON) scripts/check_derived_kit.py --platform $(KIT_PLATFORM) --
   --factor $(ECO_CAPACITANCE_FACTOR) --ban $(ECO_BANNED) --derived $(1)
 
 ECO_SETTINGS := FLOW_VARIANT=flow/eco_settings.tcl ECO_KIT=$(ECO_KIT) LANE_ECO_DIR=$(LANE_ECO_DIR)
-ECO_INPUTS := $(ECO_KIT_FILES) flow/eco_settings.tcl flow/eco.tcl flow/eco_timing.tcl flow/extraction.tcl flow/report_cells.tcl
+ECO_INPUTS := $(ECO_KIT_FILES) flow/eco_settings.tcl flow/eco.tcl flow/early_clock.tcl flow/eco_timing.tcl flow/extraction.tcl flow/report_cells.tcl
 ECO_OUTPUTS = $(1)/final.odb $(1)/final.def $(1)/final.v $(foreach corner,$(CORNERS),$(1)/final_$(corner).spef)
 LANE_ECO_VIEWS := $(LANE_ECO_DIR)/lut_lane.lef $(foreach corner,$(CORNERS),$(LANE_ECO_DIR)/lut_lane_$(corner).lib)
 

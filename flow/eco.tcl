@@ -293,6 +293,12 @@ source flow/report_cells.tcl
 report_clock_latency -digits 3
 report_clock_skew -digits 3
 
+# Clock offsets of the macros and port registers against the mean arrival, at the slow corner
+source flow/early_clock.tcl
+report_early_pins macros [macro_clock_pins $macro_clock_masters $macro_clock_pin]
+report_early_pins inputs [port_register_clock_pins $quiet_inputs $input_logic_depth]
+report_early_pins outputs [output_register_clock_pins $quiet_outputs]
+
 if {$violations || $signal_markers || $supply_markers > $frozen_supply_markers || [llength $unrouted] || [llength $moved]
     || !$pins_kept || !$outline_kept} {
   error "eco: the layout is not clean"

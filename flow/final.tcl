@@ -33,3 +33,10 @@ report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Clock offsets of the macros and port registers against the mean arrival, at the slow corner
+# The sign-off configurations give these figures as the reasons of their offset groups.
+source flow/early_clock.tcl
+report_early_pins macros [macro_clock_pins $macro_clock_masters $macro_clock_pin]
+report_early_pins inputs [port_register_clock_pins $quiet_inputs $input_logic_depth]
+report_early_pins outputs [output_register_clock_pins $quiet_outputs]

@@ -25,7 +25,7 @@ LANE_SETTINGS := $(FLOW_COMMON) flow/lane/settings.tcl
 TOP_SETTINGS := $(FLOW_COMMON) flow/top/settings.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/early_clock.tcl flow/report_cells.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/report_cells.tcl
-FINAL_SCRIPTS := flow/final.tcl flow/extraction.tcl flow/report_cells.tcl $(STREAM_SCRIPT)
+FINAL_SCRIPTS := flow/final.tcl flow/early_clock.tcl flow/extraction.tcl flow/report_cells.tcl $(STREAM_SCRIPT)
 
 # Repair behind the clock tree sees both the slow and the fast corner
 REPAIR_CORNERS := STAGE_CORNERS="slow fast"
