@@ -41,7 +41,7 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 # Port registers clocked apart by the tree
 [[timing.offset]]
 name = ["pixel_data*", "pixel_valid*", "config_data*", "config_valid*", "px_out_*", "u_config.u_queue.busy*"]
-reason = "the tree clocks the input registers 0.3 ns ahead of the other registers and the output registers 0.2 ns behind them, so that ports with a minimum delay of 0 meet hold without delay cells; on the routed lane they lead the mean clock arrival by 0.24 to 0.26 ns and lag it by up to 0.18 ns at the slow corner"
+reason = "the tree clocks the input registers 0.3 ns ahead of the other registers and the output registers 0.4 ns behind them (input_clock_advance and output_clock_delay in the lane's flow settings), so that ports with a minimum delay of 0 meet hold without delay cells; on the routed lane, at the slow corner with sign-off's extraction, the final stage measures the input registers 0.33 to 0.38 ns ahead of the mean clock arrival and the output registers 0.38 to 0.45 ns behind it"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -78,9 +78,10 @@ set port_diodes 0
 # Clock tree
 # The top's input registers lead by 0.6 ns, which covers hold against the inputs' minimum delay of
 # 0. The lead is twice the lane's because the top's clock latency of about 3 ns loses 0.3 ns of hold
-# to the 5% derates alone. The output registers stay on the tree, since a lag of 0.2 ns cost 130
-# hold buffers on the lanes' outputs, and the lanes stay on it too: a lag of 0.3 ns moved 300 hold
-# buffers from the lanes' outputs to their inputs.
+# to the 5% derates alone. The output registers lag by 0.15 ns for the outputs' hold. They also
+# capture the lanes' outputs, where a lag of 0.2 ns cost 130 hold buffers, so the lag stays small.
+# The lanes stay on the tree: a lag of 0.3 ns moved 300 hold buffers from their outputs to their
+# inputs.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_skew_limit 0.15
 set clock_spread_limit 0.3
