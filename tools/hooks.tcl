@@ -4,7 +4,11 @@
 # The router turns the latency set on a pin into skew of the built tree (-latency_as_skew) and then
 # removes the latency, which is how the memories and the port registers get clocked apart.
 proc build_clock_tree {buffers skew_limit} {
-  clock_tree_synthesis -sink_clustering_size 8 -max_skew $skew_limit -buf_list $buffers -latency_as_skew
+  set cluster_args {}
+  if {[info exists ::clock_cluster_diameter]} {
+    set cluster_args [list -sink_clustering_max_diameter $::clock_cluster_diameter]
+  }
+  clock_tree_synthesis -sink_clustering_size 8 -max_skew $skew_limit -buf_list $buffers -latency_as_skew {*}$cluster_args
 }
 
 # Repair hold
