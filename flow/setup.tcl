@@ -24,7 +24,11 @@ set_thread_count $::env(THREADS)
 # Build the clock trees
 # The tool layer may replace this with a tree that also builds the pins clocked apart.
 proc build_clock_tree {buffers skew_limit} {
-  clock_tree_synthesis -sink_clustering_size 8 -max_skew $skew_limit -buf_list $buffers
+  set cluster_args {}
+  if {[info exists ::clock_cluster_diameter]} {
+    set cluster_args [list -sink_clustering_max_diameter $::clock_cluster_diameter]
+  }
+  clock_tree_synthesis -sink_clustering_size 8 -max_skew $skew_limit -buf_list $buffers {*}$cluster_args
 }
 # Repair hold
 # The tool layer may replace this with a repair that pads only the ends that miss the margin.

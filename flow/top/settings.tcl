@@ -88,6 +88,10 @@ set clock_spread_limit 0.3
 # The top's clock ports lie far from the lane columns and the ring logic, and the wires from them
 # carried edges of 0.44 ns (clk_pix) and 0.89 ns (clk_ring) at the slow corner unbuffered.
 set clock_wire_repair 1
+# Leaf clusters span 150 um at most. The stream's input registers sit along the west edge, and one
+# leaf that gathered three of them over 609 um gave their clock pins edges of 169 ps at the typical
+# corner, over the 150 ps limit.
+set clock_cluster_diameter 150
 set macro_clock clk_pix
 set macro_clock_masters {lut_lane}
 set macro_clock_pin clk_pix
