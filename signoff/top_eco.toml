@@ -85,8 +85,8 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 # Input registers clocked early by the tree
 [[timing.offset]]
-name = ["u_split.g_lane*", "u_split.px_*", "u_split.user*", "u_split.last*", "u_node.in_data*", "u_node.in_valid*"]
-reason = "the tree clocks the input registers 0.6 ns ahead of the other registers (input_clock_advance in the top's flow settings), so that inputs with a minimum delay of 0 meet hold without delay cells; on the ECO top, at the slow corner with sign-off's extraction on the derived kit, the ECO stage measures them 0.22 to 0.40 ns ahead of the mean clock arrival on clk_pix and 0.63 ns on clk_ring. The output registers, asked 0.15 ns behind (output_clock_delay), measure 0.26 to 0.31 ns behind on clk_pix and 0.13 to 0.15 ns on clk_ring and are not in this group"
+name = ["u_split.g_lane*", "u_split.px_*", "u_split.user*", "u_split.last*", "u_node.in_data*", "u_node.in_valid*", "u_node.previous_valid*"]
+reason = "the tree clocks the input registers 0.6 ns ahead of the other registers (input_clock_advance in the top's flow settings), so that inputs with a minimum delay of 0 meet hold without delay cells; on the ECO top, at the slow corner with sign-off's extraction on the derived kit, the ECO stage measures them 0.57 to 0.73 ns ahead of the mean clock arrival on clk_pix and 0.62 ns on clk_ring. The output registers, asked 0.15 ns behind (output_clock_delay), measure 0.48 to 0.54 ns behind on clk_pix and 0.14 to 0.15 ns on clk_ring and are not in this group"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
