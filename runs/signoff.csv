@@ -1,6 +1,7 @@
 name,figure,value
 lane,bench_latency_cycles,23
-lane,bench_mpixels_per_s,432.2
+lane,bench_mpixels_per_s,432
+lane,bench_pix_ready_edges,3
 lane,bench_table_load_us,164.1
 lane,cell_area_um2,586111
 lane,core_area_um2,979740
@@ -15,7 +16,8 @@ lane,synth_cells,36452
 lane,timed_endpoints,16531
 lane,wire_length_um,1.78335e+06
 lane_eco,bench_latency_cycles,23
-lane_eco,bench_mpixels_per_s,432.2
+lane_eco,bench_mpixels_per_s,432
+lane_eco,bench_pix_ready_edges,3
 lane_eco,bench_table_load_us,164.1
 lane_eco,cell_area_um2,586332
 lane_eco,core_area_um2,979740
