@@ -32,34 +32,36 @@ lane_eco,synth_cells,36452
 lane_eco,timed_endpoints,16531
 lane_eco,wire_length_um,1.78365e+06
 top,bench_latency_cycles,23
-top,bench_mpixels_per_s,432.2
+top,bench_mpixels_per_s,432
+top,bench_pix_ready_edges,3
 top,bench_table_load_us,164.1
-top,cell_area_um2,167300
+top,cell_area_um2,172141
 top,core_area_um2,6.94288e+06
 top,die_area_um2,6.99905e+06
-top,excepted_endpoints,254
+top,excepted_endpoints,250
 top,exceptions,16
-top,hold_slack_ns,0.03936
+top,hold_slack_ns,0.030087
 top,max_delays_ns,9
 top,period_ns,9.259
-top,power_mw,35.2945
-top,setup_slack_ns,1.46408
-top,synth_cells,3663
-top,timed_endpoints,9152
-top,wire_length_um,1.57626e+06
+top,power_mw,35.264
+top,setup_slack_ns,1.97445
+top,synth_cells,3823
+top,timed_endpoints,8991
+top,wire_length_um,1.59721e+06
 top_eco,bench_latency_cycles,23
-top_eco,bench_mpixels_per_s,432.2
+top_eco,bench_mpixels_per_s,432
+top_eco,bench_pix_ready_edges,3
 top_eco,bench_table_load_us,164.1
-top_eco,cell_area_um2,167783
+top_eco,cell_area_um2,172783
 top_eco,core_area_um2,6.94288e+06
 top_eco,die_area_um2,6.99905e+06
-top_eco,excepted_endpoints,254
+top_eco,excepted_endpoints,250
 top_eco,exceptions,16
-top_eco,hold_slack_ns,0.033486
+top_eco,hold_slack_ns,0.032038
 top_eco,max_delays_ns,9
 top_eco,period_ns,9.259
-top_eco,power_mw,36.3921
-top_eco,setup_slack_ns,1.30743
-top_eco,synth_cells,3663
-top_eco,timed_endpoints,9152
-top_eco,wire_length_um,1.5649e+06
+top_eco,power_mw,36.3457
+top_eco,setup_slack_ns,1.83863
+top_eco,synth_cells,3823
+top_eco,timed_endpoints,8991
+top_eco,wire_length_um,1.58051e+06

@@ -6,55 +6,59 @@ Lukmanier-LUT is the colour pipeline of a cinema camera's monitor output, betwee
 
 ## Targets and results
 
-Release 1.0 is the frozen layout of run 12 and its late kit ECO, run 21, as built by commit 6f7456a. Run 23 rebuilt both from a clean checkout of that commit with one `make signoff SIGNOFF_RELEASE=--release`, with DEF files and netlists identical to runs 12, 21 and 22, and all four levels said SIGNOFF PASS with the release bars, each level's figures within 2% of the record, with every own check, planted fault, proof, flush and view passing, in 229 minutes ([runs/release.rst](runs/release.rst); [runs/](runs/README.rst) holds every run and its record). Timing, IR drop, power, coverage and mutants come from that whole sign-off (the same as run 22's), limits and routing from the flow's own checks on the same layouts, and bench figures from the sign-off bench. Misses are marked open.
+The figures come from commit c03b375. The lanes are signed off by run 25, one `make signoff` at commit 30ec5e4, whose inputs to the lanes' sign-off are unchanged since; the tops by run 26 at commit c03b375, after a bound on the top's clock leaves that run 25's tops needed ([runs/resets.rst](runs/resets.rst); [runs/](runs/README.rst) holds every run and its record). All four levels say SIGNOFF PASS, and every own check, planted fault, proof, flush and view passed. The lane's layout is that of release 1.0 (run 12), since its RTL and layout scripts are unchanged. The top was laid out again for the reset behaviour that the interface specification gives (section Resets). Timing, IR drop, power, coverage, mutants and register clock edges come from the whole sign-off, limits and routing from the flow's own checks on the same layouts, bench figures from the sign-off bench, and flat timing from `make flat-timing` and `make flat-timing-eco`. Misses are marked open.
+
+Release 1.0 (commit 6f7456a, run 23, [runs/release.rst](runs/release.rst)) came before these changes. Its top answers ring writes done after a pixel reset has fallen and clears its output ports between clock edges.
 
 The late kit update bans the delay cells and `sg13g2_buf_1` and raises the wire capacitance by 10%. It is taken by an ECO on the frozen layouts, on a kit that the build derives from the installed one ([runs/eco.rst](runs/eco.rst)). The ECO columns are timed and signed off on the derived kit.
 
 | Target | Limit | Lane | Lane, ECO | Top | Top, ECO |
 |---|---|---|---|---|---|
-| Pixel clock, slow corner, 5% OCV (sign-off) | 9.259 ns | setup +1.050 ns, hold +0.031 ns | setup +0.596 ns, hold +0.031 ns | setup +1.464 ns, hold +0.039 ns | setup +1.307 ns, hold +0.033 ns |
-| Flat timing of the top with the routed lanes | 0 | | | setup +0.806 ns, hold +0.032 ns | setup +0.670 ns, hold +0.018 ns |
-| Throughput (testbench) | 432 Mpixel/s | 432.2 Mpixel/s | same RTL | | |
+| Pixel clock, slow corner, 5% OCV (sign-off) | 9.259 ns | setup +1.050 ns, hold +0.031 ns | setup +0.596 ns, hold +0.031 ns | setup +1.974 ns, hold +0.030 ns | setup +1.839 ns, hold +0.032 ns |
+| Flat timing of the top with the routed lanes, sign-off's extraction | 0 | | | setup +0.633 ns, hold +0.009 ns (+0.049 ns) | setup +0.476 ns, hold +0.030 ns (+0.066 ns) |
+| Throughput (testbench) | 432 Mpixel/s | 432.0 Mpixel/s | same RTL | | |
 | Latency (testbench) | at most 24 cycles | 23 cycles | same RTL | | |
 | Table load in blanking (testbench) | 800 us | 164.1 us | same RTL | | |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 97.2% | 100%, 97.2% |
 | Mutants caught (all, control) | 85%, 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
-| Utilization | 64% | 81.7%, open (best attempt 78.1%) | 81.7%, open | 62.3% of its placeable rows | 62.4% |
+| Utilization | 64% | 81.7%, open (best attempt 78.1%) | 81.7%, open | 63.4% of its placeable rows | 63.7% |
 | Outline | at most 7.0 mm2 | 1276.8 x 1156.68 um | the same | 2957.84 x 2366.27 um, 6.999 mm2 | the same |
-| Standard cells changed by the ECO | at most 4% | | 32, 0.078% | | 77, 1.196% |
-| Hold-fixing cells | under 2% of area | 107, 0.17% | 125, 0.20% | 122, 0.68% | 129, 0.71% |
+| Standard cells changed by the ECO | at most 4% | | 32, 0.078% | | 90, 1.368% |
+| Hold-fixing cells | under 2% of area | 107, 0.17% | 125, 0.20% | 71, 0.38% | 83, 0.45% |
 | Delay cells, sg13g2_buf_1 | few, none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | Router violations, and faults the router leaves uncounted | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| Register clock edges, typical corner | 150 ps | 74 ps | 76 ps | 76 ps | 84 ps |
-| Worst clock-tree edge, slow corner (no limit set) | | 173 ps | 185 ps | 550 ps | 602 ps |
-| Static IR drop (sign-off) | 2.0% lane, 1.0% top | 0.078% | 0.083% | 0.138% | 0.146% |
-| Power, typical corner (sign-off) | | 7.29 mW | 7.51 mW | 35.29 mW | 36.39 mW |
-| Scan chains, and hops against the clock order | at most 1,000 flip-flops, none | 6 of 601 to 605, 0 | the same, flushed | 505, 666, 665, 0 | the same, flushed |
+| Register clock edges, typical corner (sign-off) | 150 ps | 70 ps | 74 ps | 65 ps | 71 ps |
+| Worst clock-tree edge, slow corner (no limit set) | | 214 ps | 233 ps | 634 ps | 694 ps |
+| Static IR drop (sign-off) | 2.0% lane, 1.0% top | 0.078% | 0.083% | 0.161% | 0.171% |
+| Power, typical corner (sign-off) | | 7.29 mW | 7.51 mW | 35.26 mW | 36.35 mW |
+| Scan chains, and hops against the clock order | at most 1,000 flip-flops, none | 6 of 601 to 605, 0 | the same, flushed | 503, 666, 666, 0 | the same, flushed |
 | Connected lane pins reached by the top's metal (`make pin-contact`) | all | | | 471 of 471 | 471 of 471 |
 | Routed netlist equal to the RTL (equivalence proof) | | proved | proved | proved | proved |
 
 The lane's utilization is its standard-cell area over its core less the macros and their halos. The top's is its routed standard-cell area, fill left out, over its placeable area, which is every row that takes cells: the east region, the west strip and the channel's rows. Its floorplan sizes the east region for 64% of that, and the cell check holds the result between 62% and 66%. The rest of the top outside the lanes, 811,570 um2 without rows, is reported beside it.
 
+Flat timing reads each level's SPEF of the corner that it times, extracted with the technology LEF's cut resistance and sign-off's capacitance spread (1.12 at slow, 0.88 at fast). Its hold figure is the worst between registers. The worst hold across a lane boundary is given in brackets.
+
 ### Whole sign-off
 
-| Level | Run 22, whole sign-off | Run 23, whole sign-off with the release bars (`--release`) |
+| Level | Run | Result |
 |---|---|---|
-| lane | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 29 checks passed, record 17 of 17 |
-| lane after the ECO | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed, record 17 of 17 |
-| top | SIGNOFF PASS, 31 checks passed (second attempt) | SIGNOFF PASS, 30 checks passed, record 18 of 18 |
-| top after the ECO | SIGNOFF PASS, 31 checks passed (second attempt) | SIGNOFF PASS, 31 checks passed, record 18 of 18 |
+| lane | 25 | SIGNOFF PASS, 29 checks passed |
+| lane after the ECO | 25 | SIGNOFF PASS, 30 checks passed |
+| top | 26 | SIGNOFF PASS, 30 checks passed, levels passed |
+| top after the ECO | 26 | SIGNOFF PASS, 31 checks passed, levels passed |
 
-DRC and LVS are clean at every level, with the lanes as black boxes at the top, each passed in its own run. The deck's density rules were not run. In run 23 the `lock` check had nothing to compare, since the locked limits are kept outside the repository, hence one check fewer; `signoff lock` on the same commit passed. In run 22 both tops' runs first failed when they ran beside the lanes' and ran out of memory; they passed when run again in the same checkout. Run 23 ran the present order, each top after its lane, uninterrupted (see the release record).
+DRC and LVS are clean at every level, with the lanes as black boxes at the top, each passed in its own run. The deck's density rules were not run. Both runs recorded their figures (`--record`), so the `record` check had nothing to compare, and neither ran with the release bars.
 
 ## What is closed and what is open
 
-Closed: the interface specification, the bit-exact reference model, the RTL of both levels (frozen, see the design specification, section RTL freeze, with the ring node's rule after a reset taken since), the testbench, the flow of both levels at full size from synthesis through routing to GDS, the late kit ECO of both levels on the derived kit, the equivalence proof of all four routed netlists, flat timing of both versions, the hand-off views of both versions, and the own checks for scan flush and chain order, the four-state reset check, hold-cell share, banned cells, the ECO's change count, utilization, clock skew and insertion delay, clock-tree slew, TopMetal2, electromigration and the lanes' pin contact. Each of these was seen to fail on a planted fault (`make own-checks-faults`, `make pin-contact`, `make eco-faults`, `make views`).
+Closed: the interface specification, the bit-exact reference model, the RTL of both levels (frozen, see the design specification, section RTL freeze, with the ring node's rule after a reset and the reset changes of review cases R4-1 and R4-2 taken since), the testbench, the flow of both levels at full size from synthesis through routing to GDS, the late kit ECO of both levels on the derived kit, the equivalence proof of all four routed netlists, flat timing of both versions, the hand-off views of both versions, and the own checks for scan flush and chain order, the four-state reset check, hold-cell share, banned cells, the ECO's change count, utilization, clock skew and insertion delay, clock-tree slew, TopMetal2, electromigration and the lanes' pin contact. Each of these was seen to fail on a planted fault (`make own-checks-faults`, `make pin-contact`, `make eco-faults`, `make views`).
 
 Open. The first is a sign-off miss, listed with its figure in `signoff/pending`; the rest are known limits and work not done:
 
 - The lane's utilization is 81.7% against the specification's 64%. Three attempts missed it: the floorplan (run 15, the largest lane that the 7.0 mm2 die allows, 81.0%), the implementation (run 16, 80.6%) and the RTL (run 13, 78.1%, the best). None of them was adopted, and the layouts of run 12 keep the RTL and settings of run 6. What limits the lane is its logic: the synthesized cells alone fill 68.4% of its core. The records are `runs/lane_floorplan.rst`, `runs/lane_area.rst` and `runs/lane_rtl_area.rst`, and the design specification gives the area by unit.
 - The top's hold cells follow how far its clock tree lets the lanes' clock pins lead its registers. At a repair allowance of 0.25 (run 14) the lead grew by 0.3 ns and hold repair at the merge registers took 1,348 cells. No step holds that lead to a target.
-- The SDCs set no slew limit on clock paths, so the clock-tree slew check only reports. The clk_ring root buffer sees 550 ps at the slow corner (602 ps after the ECO), where the wire from the west clock port reaches the tree.
+- The SDCs set no slew limit on clock paths, so the clock-tree slew check only reports. On the extraction that sign-off takes, the clk_ring root buffer sees 634 ps at the slow corner (694 ps after the ECO), where the wire from the west clock port reaches the tree, and the worst clk_pix tree pin 475 ps (519 ps), at an antenna diode on a tree net.
 - The top's DRC treats the lanes as black boxes, and the kit's density rules were not run at either level: fill is left to the chip.
 
 ## Using the repository
