@@ -59,6 +59,7 @@ Open. The first is a sign-off miss, listed with its figure in `signoff/pending`;
 - The lane's utilization is 81.7% against the specification's 64%. Three attempts missed it: the floorplan (run 15, the largest lane that the 7.0 mm2 die allows, 81.0%), the implementation (run 16, 80.6%) and the RTL (run 13, 78.1%, the best). None of them was adopted, and the layouts of run 12 keep the RTL and settings of run 6. What limits the lane is its logic: the synthesized cells alone fill 68.4% of its core. The records are `runs/lane_floorplan.rst`, `runs/lane_area.rst` and `runs/lane_rtl_area.rst`, and the design specification gives the area by unit.
 - The top's hold cells follow how far its clock tree lets the lanes' clock pins lead its registers. At a repair allowance of 0.25 (run 14) the lead grew by 0.3 ns and hold repair at the merge registers took 1,348 cells. No step holds that lead to a target.
 - The SDCs set no slew limit on clock paths, so the clock-tree slew check only reports. On the extraction that sign-off takes, the clk_ring root buffer sees 634 ps at the slow corner (694 ps after the ECO), where the wire from the west clock port reaches the tree, and the worst clk_pix tree pin 475 ps (519 ps), at an antenna diode on a tree net.
+- The sign-off of commit c03b375 comes from two runs: the lanes' of run 25 (at 30ec5e4, whose inputs to the lanes' sign-off are unchanged) and the tops' of run 26. One uninterrupted `make signoff` from a clean checkout was not repeated after the bound on the top's clock leaves, and the whole `.ci/run` was last run on 30ec5e4 (`make flow-ci` on c03b375).
 - The top's DRC treats the lanes as black boxes, and the kit's density rules were not run at either level: fill is left to the chip.
 
 ## Using the repository
