@@ -167,6 +167,10 @@ puts "eco: $replaced banned cells replaced"
 
 # Repair on the extracted wires
 remove_fillers
+# The sites between the top's rows and the lanes' west edges keep their one-site fill cells
+if {[info exists lane_edge_halo]} {
+  fill_block_edges [list $lane_master] $lane_edge_halo sg13g2_fill_1
+}
 global_route -start_incremental
 repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 repair_timing -setup -setup_margin $eco_setup_margin

@@ -51,6 +51,10 @@ check_antennas -report_file $build/antenna.rpt
 # Fill cells only
 # Decap cells break rule M1.b of the kit's deck, so the rows are filled with plain fill cells.
 filler_placement $fill_cells
+# The sites between the top's rows and the lanes' west edges take one-site fill cells
+if {[info exists lane_edge_halo]} {
+  fill_block_edges [list $lane_master] $lane_edge_halo sg13g2_fill_1
+}
 check_placement -verbose
 
 # Reports

@@ -250,3 +250,82 @@ proc pending_reason {key} {
   }
   return ""
 }
+
+# Fill the sites between the rows and the blocks' west edges
+# The top's rows stop short of each block's west edge by a halo of whole sites. The kit's cells draw
+# p-select 0.07 to 0.30 um past their edges, so across a bare site of 0.48 um the top's cells and
+# the block's edge cells can stand 0.17 to 0.34 um apart in p-select, under the kit's 0.31 um
+# (rule pSD.b). One-site fill cells in the halo abut the rows on both sides as the kit's cells are
+# drawn to abut, so p-select, n-wells and rails join. The halo's sites get rows of their own after
+# routing, under a soft placement blockage that the utilization check takes out of the placeable
+# rows. The fill cells are locked, so that no later step moves them or takes them into a fence, and
+# they are placed again where an ECO removed them, before its legalizer runs. Returns the number of
+# fill cells placed.
+proc fill_block_edges {masters halo filler} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set fill [$db findMaster $filler]
+  if {$fill eq "NULL"} {
+    error "block edges: no master $filler"
+  }
+  set site_width [$fill getWidth]
+  set halo [ord::microns_to_dbu $halo]
+  if {$halo <= 0 || $halo % $site_width} {
+    error "block edges: a halo of [ord::dbu_to_microns $halo] um is no whole number of $filler"
+  }
+  set blocks {}
+  foreach master $masters {
+    lappend blocks {*}[instances_of $master]
+  }
+  set edges {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach inst $blocks {
+      set outline [$inst getBBox]
+      if {[$box xMax] + $halo == [$outline xMin] && [$box yMin] >= [$outline yMin] &&
+          [$box yMax] <= [$outline yMax]} {
+        lappend edges [list $row $inst]
+      }
+    }
+  }
+  if {![llength $edges]} {
+    error "block edges: no row ends [ord::dbu_to_microns $halo] um short of a block's west edge"
+  }
+  set existing {}
+  foreach row [$block getRows] {
+    dict set existing [$row getName] 1
+  }
+  set taken {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    dict set taken "[$other_box xMin] [$other_box yMin]" 1
+  }
+  set placed 0
+  set rows 0
+  foreach edge $edges {
+    lassign $edge row inst
+    set box [$row getBBox]
+    set name "[$row getName]_edge"
+    set x0 [$box xMax]
+    set y0 [$box yMin]
+    if {![dict exists $existing $name]} {
+      odb::dbRow_create $block $name [$row getSite] $x0 $y0 [$row getOrient] HORIZONTAL \
+        [expr {$halo / $site_width}] $site_width
+      set blockage [odb::dbBlockage_create $block $x0 $y0 [expr {$x0 + $halo}] [$box yMax]]
+      $blockage setSoft
+      incr rows
+    }
+    for {set index 0} {$index < $halo / $site_width} {incr index} {
+      set x [expr {$x0 + $index * $site_width}]
+      if {[dict exists $taken "$x $y0"]} continue
+      set cell_name "edge_fill_[$row getName]_$index"
+      set cell [odb::dbInst_create $block $fill $cell_name]
+      $cell setOrient [$row getOrient]
+      $cell setLocation $x $y0
+      $cell setPlacementStatus LOCKED
+      incr placed
+    }
+  }
+  puts "block edges: $rows rows of the halo made, $placed fill cells placed beside [llength $blocks] blocks"
+  return $placed
+}

@@ -32,11 +32,13 @@ set input_pattern u_split.*
 # reaches along the channel on either side of the junction
 set lane_copy_patterns {u_broadcast.cfg_data* u_broadcast.cfg_valid* u_broadcast.cfg_start*}
 set junction_reach 150.0
-# The top's cells keep one site from the lanes' west edges, which is more than the kit's Metal1
-# spacing of 0.18 um between the top's rails and cells and whatever the lane draws at its edge. At
-# one site the n-wells still meet (each cell's well reaches 0.24 um past its edge), and the select
-# layers stay 0.34 um apart, over their spacing of 0.31 um. Rows that touched the lanes left 24
-# Metal1 spacing faults at their west edges, between the top's rails and the lanes' cells.
+# The top's placed and routed cells keep one site from the lanes' west edges. Rows that touched the
+# lanes left 24 Metal1 spacing faults in the router's view, between the top's rails and the lanes'
+# drawn Metal1 near their west edges. After routing, the site between the rows and each lane takes
+# a one-site fill cell (fill_block_edges in the flow's setup): across a bare site the kit's cells,
+# whose p-select reaches 0.07 to 0.30 um past their edges, stood as little as 0.17 um apart in
+# p-select against the kit's 0.31 um (rule pSD.b), while the fill cell abuts both rows so that
+# p-select, n-wells and rails join as in any row.
 set lane_edge_halo 0.48
 # The west strip's rows are then 16.8 um long, which takes sg13g2_sdfrbpq_1 but not the 17.28 um of
 # sg13g2_sdfrbpq_2, so repair buffers the input register's loads instead of upsizing its flops.
