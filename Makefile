@@ -85,9 +85,9 @@ signoff-top-eco: top-eco
 # The steps run side by side in one make, so that each stage is built once. Checks that read a
 # sign-off's reports wait for it.
 SIGNOFF_FROZEN_STEPS := signoff-lane signoff-top own-checks own-checks-faults pin-contact scan-flush reset-check \
-  flat-timing equivalence equivalence-fault
+  flat-timing equivalence equivalence-fault lane-edges lane-edges-fault
 SIGNOFF_ECO_STEPS := signoff-lane-eco signoff-top-eco eco eco-faults eco-replacement eco-own-checks pin-contact-eco \
-  scan-flush-eco flat-timing-eco equivalence-eco signoff-views
+  scan-flush-eco flat-timing-eco equivalence-eco signoff-views lane-edges-eco
 SIGNOFF_PARALLEL ?= 6
 SIGNOFF_LOG := build/signoff/make_signoff.log
 

@@ -65,3 +65,32 @@ flat-timing: lane-final top-final
 # The ECO top with the ECO lanes, whose extraction used the derived kit's rules
 flat-timing-eco: lane-eco top-eco | flat-timing
 	@$(call flat_check,$(LANE_ECO_DIR),$(TOP_ECO_DIR),$(CHECKS_ECO_DIR)/flat)
+
+# Kit rules across the lanes' edges in the merged GDS of the top
+# Sign-off's DRC of the top takes each lane, whose own DRC and LVS passed, as a black box and holds
+# the top's shapes against the lane's metal only (signoff/pending, lane_edges). The kit's main deck
+# and its extra rules run here on a band around each edge of each lane instead. The planted fault
+# takes the fill cells out of the sites between the top's rows and the lanes' west edges, and the
+# check must find the p-select gaps (pSD.b) that they close.
+EDGE_CPUS ?= 11-14
+EDGE_JOBS ?= 4
+edge_check = taskset -c $(EDGE_CPUS) $(PYTHON) scripts/check_lane_edges.py $(1) $(2) lut_top lut_lane $(3) \
+  --jobs $(EDGE_JOBS) $(4)
+
+.PHONY: lane-edges lane-edges-eco lane-edges-fault
+
+lane-edges: top-final
+	@$(call edge_check,$(CHECKS_DIR)/lane_edges,$(TOP_DIR)/final.gds,$(LANE_DIR)/lut_lane.lef)
+
+lane-edges-eco: top-eco | lane-edges
+	@$(call edge_check,$(CHECKS_ECO_DIR)/lane_edges,$(TOP_ECO_DIR)/final.gds,$(LANE_ECO_DIR)/lut_lane.lef)
+
+lane-edges-fault: top-final | lane-edges
+	@mkdir -p $(FAULTS_DIR)
+	@$(PYTHON) scripts/check_lane_edges.py plant $(TOP_DIR)/final.gds lut_top lut_lane $(LANE_DIR)/lut_lane.lef \
+	  sg13g2_fill_1 $(FAULTS_DIR)/lane_edges.gds
+	@$(call edge_check,$(FAULTS_DIR)/lane_edges,$(FAULTS_DIR)/lane_edges.gds,$(LANE_DIR)/lut_lane.lef,--first-west) \
+	  > $(FAULTS_DIR)/lane_edges.log 2>&1; status=$$?; cat $(FAULTS_DIR)/lane_edges.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^lane edges: pSD.b: ' $(FAULTS_DIR)/lane_edges.log; then \
+	  echo "faults: the lane edge check did not fail on its planted p-select fault" >&2; exit 1; \
+	else echo "faults: the lane edge check failed on its planted fault"; fi
