@@ -54,6 +54,7 @@ filler_placement $fill_cells
 # The sites between the top's rows and the lanes' west edges take one-site fill cells
 if {[info exists lane_edge_halo]} {
   fill_block_edges [list $lane_master] $lane_edge_halo sg13g2_fill_1
+  global_connect
 }
 check_placement -verbose
 
