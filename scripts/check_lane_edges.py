@@ -206,16 +206,18 @@ def run(args):
         for rule, box in markers(report):
             total += 1
             if inner.contains(box.p1) and inner.contains(box.p2):
-                counted.setdefault(rule, []).append(box)
+                # A deck can report one place twice, and bands overlap at the lanes' corners
+                counted.setdefault(rule, {})[str(box)] = box
             else:
                 dropped += 1
     print(f"lane edges: {total} markers, {dropped} within {args.guard:g} um of a band's cut")
-    for rule, boxes in sorted(counted.items()):
+    for rule, found in sorted(counted.items()):
+        boxes = sorted(found.values(), key=lambda box: (box.center().x, box.center().y))
         places = ", ".join(f"({box.center().x:.3f}, {box.center().y:.3f})" for box in boxes[:5])
-        print(f"lane edges: {rule}: {len(boxes)} at {places}{' ...' if len(boxes) > 5 else ''}")
+        print(f"lane edges: {rule}: {len(boxes)} places, at {places}{' ...' if len(boxes) > 5 else ''}")
     count = sum(len(boxes) for boxes in counted.values())
     if count:
-        fail(f"{count} markers of {len(counted)} rules across the edges of {args.block}")
+        fail(f"markers at {count} places, of {len(counted)} rules, across the edges of {args.block}")
     print(f"lane edges: PASS no marker in {len(windows)} bands across the edges of {args.block}")
 
 
