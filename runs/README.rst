@@ -486,6 +486,46 @@ Each row is one run of the flow at full size. Slack is at the slow corner with 5
      - 0
      - 172,783
      - `Resets at the ports <resets.rst>`_
+   * - 27
+     - lane
+     - layout of run 12, whole sign-off
+     - +1.050
+     - 0
+     - +0.031
+     - none
+     - 0
+     - 586,111
+     - `The lanes' west edges in the merged GDS <lane_edges.rst>`_
+   * - 27
+     - lane
+     - ECO of the layout of run 12, whole sign-off
+     - +0.596
+     - 0
+     - +0.031
+     - none reported by the incremental route
+     - 0
+     - 586,332
+     - `The lanes' west edges in the merged GDS <lane_edges.rst>`_
+   * - 27
+     - top
+     - layout of run 26 with a fill cell in the halo site at each west lane, GDS, whole sign-off
+     - +1.974
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 172,141
+     - `The lanes' west edges in the merged GDS <lane_edges.rst>`_
+   * - 27
+     - top
+     - ECO of run 27, whole sign-off
+     - +1.839
+     - 0
+     - +0.032
+     - none reported by the incremental route
+     - 0
+     - 172,783
+     - `The lanes' west edges in the merged GDS <lane_edges.rst>`_
 Run 3 is the top with the stream split's sideband registers taken raw. Its 1,398 hold cells (8.2% of the standard-cell area) fail the 2% limit. In run 4 the flow reads the SDC again after each wire estimate, and the top ends with 166 hold cells (0.92%). Run 8 was reverted because sign-off's routing check times out on its abstract. Run 9 keeps the lane's drawn shapes only near its pins and merged shapes elsewhere. Runs 10 to 14 change the scan order, the top's rows at the lanes' edges and in the channel, and the size of its region; the repository builds run 12, whose slack figures for the lane are from the flow and for the top from sign-off. Both levels of run 12 pass their whole sign-off (the lane's setup and hold there are +1.050 and +0.031 ns). Runs 13, 15 and 16 are the RTL, floorplan and implementation attempts at the lane's utilization; none was adopted. The hand-off views of the frozen layouts and of a development run of the ECO are recorded in `Hand-off views <handoff_views.rst>`_.
 
 Runs 17 to 20 are the late kit ECO of the lane of run 6 and the top of run 9, on the derived kit, and run 21 the same ECO of run 12. Their slack comes from sign-off's timing checks alone, and the area counts the standard cells without fill. On the layouts that the repository builds, the ECO gives run 21.
@@ -495,3 +535,5 @@ Run 22 is the release run. It rebuilt both versions from a clean checkout with `
 Run 23 is the release of 1.0. One uninterrupted ``make signoff SIGNOFF_RELEASE=--release`` from a clean checkout of commit 6f7456a rebuilt both versions with DEF files and netlists identical to runs 12, 21 and 22, ran the whole sign-off of all four levels with the release bars (each SIGNOFF PASS, each level's figures within 2% of the record), every own check with its planted faults, the proofs, flushes, flat timing and views, in 229 minutes (see `Release 1.0 <release.rst>`_).
 
 Runs 24 to 26 lay the top out again for the reset changes of review cases R4-1 and R4-2, with the final stage, the lanes' views and flat timing on sign-off's extraction (R4-3). Run 24 kept the output registers on their clear pins and needed 478 hold cells. Run 25 is one ``make signoff`` at commit 30ec5e4: the lanes passed, and the tops failed the clock slew at the stream's input registers. Run 26 bounds the top's leaf clock clusters, and both tops passed (see `Resets at the ports <resets.rst>`_).
+
+Run 27 is one uninterrupted ``make signoff SIGNOFF_RECORD=--record SIGNOFF_ECO_RECORD=--record`` from an empty build folder at commit 7ea3d58, in 283 minutes. The top of run 26 broke the kit's p-select spacing across the one-site gap between its west strip and the west lanes, which its sign-off does not check; run 27 fills that site and runs the kit's main deck and extra rules across every lane edge of the merged GDS (``make lane-edges``). All four levels say SIGNOFF PASS with the figures of runs 25 and 26, and every own check, planted fault, proof, flush and view passed (see `The lanes' west edges in the merged GDS <lane_edges.rst>`_).
