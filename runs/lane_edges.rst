@@ -65,8 +65,12 @@ in CI.
      - PASS, 21,860 markers, all within 2 um of a band's cut; 32 deck runs in 1,096 s on 4 cores
    * - Top of run 27 without the edge fill, ``make lane-edges-fault``
      - 1 (south-west lane, west)
-     - FAIL, 38 markers, all pSD.b; no other rule. The check of commit 7ea3d58 counted markers; from
-       commit bcd9cfd it counts places, and on the same GDS it reports pSD.b at 19 places
+     - FAIL, 38 markers, all pSD.b; no other rule. The check of commit 7ea3d58 counted markers
+   * - The same in CI on commit bcd9cfd, whose top GDS is byte for byte that of run 27
+     - 1 (south-west lane, west)
+     - FAIL, pSD.b at 19 places, among them (16.995, 367.760); no other rule. 2 deck runs in 384 s on
+       14 cores. The top itself passed there: 21,365 markers, all within 2 um of a band's cut, 32
+       deck runs in 476 s on 14 cores
 
 The top's DEF of commit 7ea3d58 differs from that of d937b6a only by the 612 halo rows, their soft
 blockages and the 612 fill cells, and its netlist only by the fill cells, so the top's placement,

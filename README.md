@@ -6,7 +6,7 @@ Lukmanier-LUT is the colour pipeline of a cinema camera's monitor output, betwee
 
 ## Targets and results
 
-The figures come from run 27, one uninterrupted `make signoff` from an empty build folder at commit 7ea3d58, which rebuilt both versions of both levels and took 283 minutes; later commits change only the report of the lane-edge check and documents ([runs/lane_edges.rst](runs/lane_edges.rst); [runs/](runs/README.rst) holds every run and its record). All four levels say SIGNOFF PASS, and every own check, planted fault, proof, flush and view passed. The lane's layout is that of release 1.0 (run 12), since its RTL and layout scripts are unchanged. The top was laid out again for the reset behaviour that the interface specification gives (section Resets, runs 24 to 26), and run 27 adds a fill cell in the one-site gap between the top's west strip and each west lane, with placement, routing and timing unchanged. Timing, IR drop, power, coverage, mutants and register clock edges come from the whole sign-off, limits and routing from the flow's own checks on the same layouts, bench figures from the sign-off bench, and flat timing from `make flat-timing` and `make flat-timing-eco`, all in run 27. Misses are marked open.
+The figures come from run 27, one uninterrupted `make signoff` from an empty build folder at commit 7ea3d58, which rebuilt both versions of both levels and took 283 minutes; later commits change only the report of the lane-edge check and documents ([runs/lane_edges.rst](runs/lane_edges.rst); [runs/](runs/README.rst) holds every run and its record). All four levels say SIGNOFF PASS, and every own check, planted fault, proof, flush and view passed. The lane's layout is that of release 1.0 (run 12), since its RTL and layout scripts are unchanged. The top was laid out again for the reset behaviour that the interface specification gives (section Resets, runs 24 to 26), and run 27 adds a fill cell in the one-site gap between the top's west strip and each west lane, with placement, routing and timing unchanged. Timing, IR drop, power, coverage, mutants and register clock edges come from the whole sign-off, limits and routing from the flow's own checks on the same layouts, bench figures from the sign-off bench, and flat timing from `make flat-timing` and `make flat-timing-eco`, all in run 27. The whole `.ci/run` passed on a clean clone of commit bcd9cfd with an empty HOME in 7,657 s. Misses are marked open.
 
 Release 1.0 (commit 6f7456a, run 23, [runs/release.rst](runs/release.rst)) came before these changes. Its top answers ring writes done after a pixel reset has fallen and clears its output ports between clock edges.
 
